@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. A second reading of the plan and the
+requirements added the cases P1 to P5. Each row gives the failing case, its
+severity, the fix that went into the specification, and the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At frame start rows 0 and 1 read words of variables -1 and -2 that
+       hold the last frame's messages or X; at frame end the load rule waits
+       for position L, which never comes.
+     - blocking
+     - Presence flag per bank access from L; absent edges enter as phi 0,
+       sign 0; positions at or beyond L read no LLR, write nothing and are
+       never waited for; L >= 4.
+     - bench runs ``edges`` (L = 4, back to back, first frame after reset)
+       and ``workload``; the model decodes from random bank contents
+   * - R2
+     - In the variable phase, variable 8 on k = 1 at step 5 maps to row 9,
+       whose slot holds row 5's Q of decided variable 4; writing it destroys
+       that Q.
+     - blocking
+     - Q is written only into rows inside the window; the pairs (t+2, 2),
+       (t+3, 1), (t+3, 2) of each column are disabled.
+     - assertion in the bank address generator; bench run ``long``
+       (L = 10) bit-exact
+   * - R3
+     - With dec_ready low, position t's decisions overwrite position t-1 in
+       the single decision buffer.
+     - major
+     - The last variable phase waits for an empty decision buffer and
+       decides position t first.
+     - bench run ``dec_stall`` (dec_ready low for more than 2,200 cycles)
+   * - R4
+     - A ring write in the cycle of the acknowledge changes bits while the
+       core captures them; the shadow mixes old and new bits.
+     - major
+     - Staging copy loaded on the request and held; the core captures only
+       the staging copy; a later write applies to the next frame.
+     - bench run ``race``; unit test of the crossing with a write stream
+   * - R5
+     - After an odd number of copies req = ack = 1; a ring reset clears ack
+       and the next copy captures reset values or waits forever.
+     - major
+     - Reset state of each domain synchronized into the other; both ends
+       of each handshake held clear while either side is in reset; the core
+       keeps its shadow; a configuration-valid bit gates the copy.
+     - bench runs ``core_reset`` and ``ring_reset`` (odd and even copies,
+       access right after each reset)
+   * - R6
+     - Multi-flit packets without framing: a node leaving reset between
+       header and data parses the data as a header.
+     - major
+     - ring_in_first and ring_out_first mark headers; a node discards flits
+       until a header and drops cut packets.
+     - bench run ``ring_reset`` (mid-packet); four-instance ring test
+   * - R7
+     - Drop analysis fed over whole TopMetal1 straps hides the block's own
+       drop.
+     - major
+     - Supply sources only at the planned TopMetal2 crossings; the
+       integration notes give the pitch.
+     - sign-off drop check with those sources (not run yet)
+   * - R8
+     - At 1,650 x 1,680 um the macro stack overruns the core, and a smaller
+       cell count cannot reach 53% by shrinking.
+     - minor
+     - First outline 1,700 x 1,740 um; resize by moving rows, never by
+       shrinking channels.
+     - floorplan check script (utilization of the notched core)
+   * - R9
+     - With 0.6 ns of skew between an SRAM clock pin and its DOUT registers
+       the read path keeps about 0.24 ns, and input hold rises to 1.9 ns.
+     - minor
+     - Each macro's clock pin and its own DOUT and write registers on one
+       leaf branch, within 0.15 ns.
+     - clock report script after the tree (not built yet)
+   * - P1
+     - Frames of different configurations overlap in the loader; "frame
+       start" could mean the first LLR beat or the window's first step.
+     - major
+     - The copy is taken when the window starts a frame; the status counts
+       frame starts so that software knows when to write.
+     - bench runs ``edges`` and ``race``
+   * - P2
+     - A frame cut short at the input leaves the window waiting for a
+       position that never comes.
+     - major
+     - Beats are discarded until llr_first after reset; an early
+       llr_first completes the old frame with zero LLRs, counts it, then
+       starts the new frame.
+     - bench run ``cut``
+   * - P3
+     - A ring reset clears the valid bit and stops the core; a core leaving
+       reset while the ring is in reset decodes with reset values.
+     - major
+     - The ring always acknowledges with the valid bit; the core keeps a
+       valid shadow, and waits and retries without one.
+     - bench runs ``ring_reset`` and ``no_config``
+   * - P4
+     - A ring reset during the core's capture clears the staging bits being
+       sampled.
+     - major
+     - Staging and status snapshot registers have no reset and change only
+       on a qualified load.
+     - crossing unit test (reset at each handshake point)
+   * - P5
+     - Column 0 of positions L-2 and L-1 carries termination bits, but the
+       plan delivered them as data.
+     - minor
+     - The block sends positions 0 .. L-3 only; a frame holds 256(L-2)
+       user bits.
+     - every bench run compares against the model's beats

@@ -1,0 +1,422 @@
+Elwha-LDPCD specification
+=========================
+
+Elwha-LDPCD (``ldpcd``) is a hard macro that decodes a terminated spatially
+coupled LDPC code with a sliding-window, flooding sum-product decoder. It runs
+at 140 MHz on IHP SG13G2 and holds eight kit SRAMs. Four instances abut in a
+row on the receiver chip, one per proximity-link channel, and talk to software
+through a register ring that passes from instance to instance. The block is
+built flat, as one netlist and one floorplan.
+
+The ports, the ring registers and the ordering rules at each port are given in
+the interface notes (``doc/interface.rst``). This document describes how the
+block works inside.
+
+Code
+----
+
+The code comes from a (3,6)-regular protograph with coupling memory 2, lifted
+by 256 x 256 circulant permutation matrices.
+
+* A frame has L positions (4 <= L <= 1023). Each position carries 512 coded
+  bits in two columns j = 0, 1 of 256 bits each. Bit i of column j at position
+  p is the variable (p, j, i).
+* There are L + 2 check positions r = 0 .. L+1 with 256 check rows each.
+  Check row (r, i') meets, for each offset k = 0, 1, 2 and column j, the
+  variable (r - k, j, (i' + s) mod 256), where s = S[r mod 8][k][j] is an
+  entry of the shift table. A check row therefore has six edges, one per
+  circulant slot (k, j).
+* An edge is present when its variable position r - k lies in 0 .. L-1.
+  Variables outside the frame are known zeros.
+* Column 0 carries the data. Positions 0 .. L-3 carry 256 user bits each.
+  Column 0 of positions L-2 and L-1 is chosen by the encoder so that check
+  positions L and L+1 are satisfied (the termination), so a frame holds
+  256(L - 2) user bits. Column 1 of every position is parity: check position
+  r determines column 1 of position r through slot (0, 1).
+* The termination system (512 unknowns, check positions L and L+1) has rank
+  508 to 510 with the default table, depending on L mod 8. For the few user
+  words that have no termination, the reference encoder changes the fewest
+  user bits of positions L-4 and L-3 that make one exist (at most 4).
+
+The default shift table, loaded by a ring reset, is listed below. Entry
+S[q][k][j] sits at index 6q + 2k + j.
+
+.. list-table:: Default shift table S[q][k][j]
+   :header-rows: 1
+
+   * - q
+     - (0,0)
+     - (0,1)
+     - (1,0)
+     - (1,1)
+     - (2,0)
+     - (2,1)
+   * - 0
+     - 60
+     - 163
+     - 52
+     - 114
+     - 215
+     - 251
+   * - 1
+     - 225
+     - 122
+     - 1
+     - 41
+     - 56
+     - 147
+   * - 2
+     - 50
+     - 230
+     - 5
+     - 251
+     - 160
+     - 107
+   * - 3
+     - 203
+     - 128
+     - 178
+     - 182
+     - 192
+     - 39
+   * - 4
+     - 174
+     - 45
+     - 149
+     - 147
+     - 234
+     - 72
+   * - 5
+     - 158
+     - 12
+     - 188
+     - 186
+     - 236
+     - 216
+   * - 6
+     - 46
+     - 204
+     - 255
+     - 59
+     - 217
+     - 251
+   * - 7
+     - 203
+     - 132
+     - 215
+     - 245
+     - 12
+     - 114
+
+The table was drawn from a seeded pseudo-random generator and kept because its
+lifting has no cycle of length four across eight consecutive check positions.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - range
+   * - channel LLR (port)
+     - 6-bit two's complement, 2 fraction bits
+     - -8.0 .. +7.75
+   * - message (banks, lanes)
+     - 8-bit sign-magnitude, 3 fraction bits; bit 7 is the sign
+     - -15.875 .. +15.875
+   * - phi value
+     - 8-bit unsigned, 5 fraction bits
+     - 0 .. 7.96875
+   * - phi sum
+     - 11-bit unsigned, 5 fraction bits, saturating at 2047
+     - 0 .. 63.97
+   * - a-posteriori sum
+     - 10-bit two's complement, 3 fraction bits
+     - -64.0 .. +63.875
+
+A positive LLR or message favours bit 0. The loader converts a channel LLR x
+(raw value -32 .. 31) into the message with sign (x < 0) and magnitude 2|x|,
+which is exact. A message with magnitude 0 and sign 1 (negative zero) is read
+as zero; the lanes never write one.
+
+Phi tables
+----------
+
+phi(x) = -ln(tanh(x / 2)) for x > 0. Both tables round half away from zero.
+
+* Forward table, magnitude m = 0 .. 127 to phi value:
+  P(m) = min(255, round(32 phi(m / 8))) for m > 0, and P(0) = 255.
+* Inverse table, phi sum u = 0 .. 2047 to magnitude:
+  M(u) = min(127, round(8 phi(u / 32))) for u > 0, and M(0) = 39, the
+  smallest magnitude whose phi value rounds to 0.
+
+A zero sum only says that every other edge lies at or above 4.875, so M(0)
+answers that bound. With M(0) = 127 a check whose five other edges were all
+above 4.875 answered 15.875, which outvoted the channel and two checks; the
+reference model then decoded worse as Eb/N0 rose from 3 to 6 dB (61 to 103
+user-bit errors per frame at L = 6), and with M(0) = 39 it left 2.3 errors at
+2.5 dB and none from 5 dB on (L = 6, N = 4, six frames per point).
+
+The reference model computes both tables in double precision, and
+``model/gen_tables.py`` writes them as the RTL modules
+``ldpcd_phi_table`` and ``ldpcd_inverse_phi_table``. M(u) is 0 for every
+u >= 111, so the inverse table is a comparator and a 7-bit lookup.
+
+Check node
+----------
+
+For a check row with edge messages Q_e (e = the six slots), an absent edge
+enters as phi 0 and sign 0 whatever its word holds. With p_e = P(|Q_e|) and
+sign bits g_e, the result on edge e is
+
+* magnitude M(min(2047, sum of p_f over f != e)),
+* sign (XOR of g_f over f != e).
+
+The sum of five phi values is at most 1275, so the saturation at 2047 never
+acts and the order of the additions does not matter. The check lane is split
+into two halves, one per column. Each half forms its three-edge sum and
+parity and its three two-edge exclusive sums, and the halves exchange the
+three-edge sums and parities.
+
+Variable node
+-------------
+
+For a variable with channel message c (the converted LLR) and incoming
+messages R_k from its three rows (zero where a row is outside the window, is
+fresh or is absent), the lane computes, in two's complement,
+
+* APP = c + R_0 + R_1 + R_2, which always fits in 10 bits,
+* Q_k = APP - R_k, saturated to -127 .. +127 and written in sign-magnitude,
+* the decision bit (APP < 0).
+
+Window schedule
+---------------
+
+The window at step t (t = 0 .. L-1) holds variable positions t .. t+3 and
+check positions t .. t+3. Positions at or beyond L are absent: they read no
+LLR, write nothing and give no decisions. Each step runs N iterations (N = 1
+.. 4 from the configuration, 4 after reset), each a check phase followed by a
+variable phase. After the last iteration position t is decided and the window
+moves by one position.
+
+Check phase
+   The four check positions t .. t+3 are processed, 64 words each, in the
+   order t, t+1, t+2, t+3. Each cycle reads one word address in all six
+   banks, and byte m of every bank goes to check lane m. The result R is
+   written back in place on bank (k, j) when the edge is present, its variable
+   position r - k is at least t (inside the window), and the row is not fresh
+   in iteration 0. Edges to the two decided positions t-1 and t-2 keep their
+   last Q.
+
+Variable phase
+   The four variable positions t .. t+3 are processed, 64 groups each, in the
+   order t, t+1, t+2, t+3. Group b of a position holds the variables b + 64m,
+   m = 0 .. 3, so each column processes one group per cycle on four variable
+   lanes (eight lanes in total). For the edge of slot (k, j), the row is
+   r = p + k. R_k counts as zero when r > t+3 (outside the window) or when the
+   row is fresh in iteration 0. Q_k is written when p <= L-1 and r <= t+3.
+   The last condition disables the three (position, k) pairs (t+2, 2),
+   (t+3, 1) and (t+3, 2) of each column, whose rows t+4 and t+5 share their
+   bank slots with rows t and t+1, which still hold the last Q of decided
+   variables.
+
+Fresh rows
+   A row is fresh in iteration 0 of the step at which it enters the window:
+   every row t .. t+3 at step 0, and row t+3 at a later step. A fresh row's
+   check phase writes nothing, and the following variable phase counts its R
+   as zero and writes Q into it. This initializes the row without an extra
+   pass.
+
+Decisions
+   In the variable phase of the last iteration, position t is processed first.
+   Column 0 decisions of position t go into the decision buffer, when t <= L-3.
+   That variable phase starts only when the decision buffer is empty; the
+   pipeline is drained at that point, so the wait costs nothing else, and a
+   framer that holds dec_ready low never loses a position.
+
+Step boundary
+   Step t starts when the positions t .. min(t+3, L-1) are fully loaded in the
+   LLR buffer. After step L-1 the frame is done, and the window starts the
+   next frame once the loader has begun it (see Frame start).
+
+Memories
+--------
+
+Edge banks
+   Six RM_IHPSG13_2P_256x32_c2_bm_bist macros, one per slot (k, j). Port A
+   reads and port B writes, always full words. The edge of check row (r, i')
+   in slot (k, j) lives in bank (k, j) at address (r mod 4) x 64 + (i' mod 64),
+   byte i' div 64 (byte m is bits 8m+7 .. 8m). A word therefore holds the rows
+   a, a+64, a+128 and a+192 of one check position.
+
+   In the check phase every bank is read at the same address, so byte m is the
+   edge of lane m. In the variable phase, bank (k, j) is read for group b at
+   a = (b - s) mod 64 with s = S[r mod 8][k][j] and r = p + k. The byte that
+   belongs to lane m is byte (m - rot) mod 4, where
+   rot = (s div 64 + (1 if b < s mod 64 else 0)) mod 4. The lane rotator turns
+   the word back into lane order after the read, and forward again for the
+   write in place.
+
+LLR buffers
+   Two RM_IHPSG13_1P_256x64_c2_bm_bist macros, one per column, each with eight
+   position slots of 32 words. Global position x (counted across frames) uses
+   slot x mod 8. Word w of a slot holds the groups 2w and 2w+1 as eight
+   messages: byte 4g + m is the variable (2w + g) + 64m. The loader writes
+   with byte masks. The variable phase reads word b div 2 at even b and keeps
+   the second half for b + 1, so each buffer is read every second cycle and
+   the loader writes in the other cycles.
+
+Every bank address is read at most once in a phase and written a fixed number
+of cycles later, so read and write of one address can meet only across a
+phase boundary. The phase length drains the pipeline before the next phase
+reads. The two-port macro has no collision logic: a read and a write of one
+address in one cycle must never happen, and the testbench asserts it.
+
+Pipelines
+---------
+
+Cycle 0 is the cycle in which the read address is on the SRAM pins; the SRAM
+samples it at the end of that cycle. A write lands at the end of the cycle in
+which its address and data are on the port B pins.
+
+.. list-table:: Check phase pipeline
+   :header-rows: 1
+
+   * - cycle
+     - register at the end of the cycle
+   * - 0
+     - SRAM samples the read address
+   * - 1
+     - DOUT register (placed at the macro pins)
+   * - 2
+     - phi lookup, six per lane
+   * - 3
+     - three-edge sums, two-edge exclusive sums, parities (per half)
+   * - 4
+     - exchange register (each half receives the other's sum and parity)
+   * - 5
+     - write register: final exclusive sum, inverse phi, sign
+   * - 6
+     - SRAM writes in place
+
+.. list-table:: Variable phase pipeline
+   :header-rows: 1
+
+   * - cycle
+     - register at the end of the cycle
+   * - 0
+     - SRAM samples the read address (banks and LLR buffer)
+   * - 1
+     - DOUT register
+   * - 2
+     - rotate into lane order, convert to two's complement, zero masking
+   * - 3
+     - a-posteriori sum, decision
+   * - 4
+     - write register: extrinsic Q, saturation, sign-magnitude, rotate back
+   * - 5
+     - SRAM writes in place
+
+From read address to in-place write the check phase takes 7 cycles and the
+variable phase 6, within the limit of 8. The bank address generator computes
+each address in the cycles before cycle 0 and keeps it, delayed, for the
+write.
+
+Cycle counts
+------------
+
+A phase issues 256 reads in 256 consecutive cycles and then waits 6 cycles, so
+the last write of the check phase lands at the end of phase cycle 261 and the
+first read of the next phase is sampled at the end of phase cycle 262. A phase
+therefore takes 262 cycles and an iteration 524 cycles. A step takes
+N x 524 + 2 cycles, 2,098 cycles at N = 4, and a frame adds the
+configuration copy at its first step (see Frame start). The requirement is at
+most 528 cycles per iteration and at most 2,150 cycles per position.
+
+Loader
+------
+
+A position arrives as 128 beats of four LLRs in natural order: beats 0 .. 63
+carry column 0 variables 4e .. 4e+3 (e the beat index), beats 64 .. 127 carry
+column 1 in the same way. One beat therefore holds the variables b0 .. b0+3
+with b0 = 4 (e mod 16) and m = (e mod 64) div 16, and it is written as two
+masked words: word b0/2 with bytes m and 4+m, and word b0/2 + 1 with bytes m
+and 4+m.
+
+* After a core reset the loader discards beats until it sees llr_first. A beat
+  without llr_first where a frame must begin is discarded as well.
+* The loader writes global position x only when x - G < 8, where G is the
+  global position of the window's position t (after a frame, the first
+  position of the next frame).
+* The loader loads positions 0 .. 3 of a frame without knowing its length.
+  It loads position 4 and later only after the window has started that frame
+  and captured its configuration.
+* A frame cut short: when llr_first arrives before the current frame has all
+  its L positions, the loader holds llr_ready low, completes the frame with
+  zero LLRs (by a zero flag per slot, which the variable phase reads as a zero
+  LLR) for the position in progress and every later one, counts the frame in
+  the status, and then accepts the new frame.
+
+Frame start
+-----------
+
+The window starts a frame when it has finished the previous frame (or is
+idle) and the loader has begun a new one. At that point it copies the
+configuration (frame length, iteration count, shift table) from the ring
+domain, and this copy is the frame's configuration for all its steps. The
+frame counter in the status counts these starts, so software knows when a
+new configuration may be written for the next frame.
+
+The copy is a four-phase handshake. The core raises a request; the ring
+domain sees it through a synchronizer, loads a staging copy of its registers
+with the configuration-valid bit, and raises an acknowledge; the core sees the
+acknowledge through a synchronizer and captures the staging copy. The staging
+registers have no reset and change only on that load, so a ring reset during
+the capture cannot alter them. The ring domain always acknowledges. The core
+captures the copy when its valid bit is set; otherwise it keeps its shadow
+if the shadow is valid, and if there is no valid shadow it waits and asks
+again. A core reset clears the shadow-valid bit.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional mode
+     - scan shift mode
+   * - core
+     - core_clk
+     - 7.142 ns (140 MHz), setup uncertainty 0.2 ns, hold 0.05 ns
+     - 40 ns
+   * - ring
+     - ring_clk
+     - 40 ns (25 MHz), asynchronous to core, setup uncertainty 1.0 ns, hold 0.05 ns
+     - 40 ns
+
+Each reset is asserted asynchronously and released through a two-stage reset
+synchronizer in its own domain. In scan mode (scan_mode high) the
+synchronizers pass the port straight through, so the tester controls reset.
+
+A core reset alone stops decoding: the window, the loader and the decision
+buffer return to idle, the shadow becomes invalid, llr_ready and dec_valid are
+low, and the loader discards beats after the reset until llr_first. The ring
+keeps answering; its status registers keep their last snapshot and the status
+flag shows the core in reset.
+
+A ring reset alone restores the ring registers to their reset values (default
+shift table, L = 16, N = 4, configuration-valid clear) and clears the ring
+node, which forwards nothing while in reset. The core keeps decoding with its
+own shadow, and at the next frame start it keeps that shadow.
+
+Each domain receives the other's reset state through a synchronizer. While
+either side is in reset, both ends of each handshake are held clear, so no
+half-finished handshake survives the reset.
+
+Modes are ``func`` and ``shift``. The block has full scan, eight core chains
+and one ring chain, and its clock gates (sg13g2_slgcp_1 behind a wrapper) take
+scan_en as their test enable. Scan ports are declared in the RTL.
