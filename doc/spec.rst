@@ -188,7 +188,8 @@ messages R_k from its three rows (zero where a row is outside the window, is
 fresh or is absent), the lane computes, in two's complement,
 
 * APP = c + R_0 + R_1 + R_2, which always fits in 10 bits,
-* Q_k = APP - R_k, saturated to -127 .. +127 and written in sign-magnitude,
+* Q_k = APP - R_k (formed directly as c plus the other two messages),
+  saturated to -127 .. +127 and written in sign-magnitude,
 * the decision bit (APP < 0).
 
 Window schedule
@@ -313,9 +314,10 @@ which its address and data are on the port B pins.
    * - 2
      - rotate into lane order, convert to two's complement, zero masking
    * - 3
-     - a-posteriori sum, decision
+     - extrinsic sums (channel plus the other two edges), decision from the
+       full sum
    * - 4
-     - write register: extrinsic Q, saturation, sign-magnitude, rotate back
+     - write register: saturation, sign-magnitude, rotate back
    * - 5
      - SRAM writes in place
 
