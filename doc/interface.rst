@@ -221,8 +221,9 @@ ring_*_first high, then a data flit in the very next ring cycle.
 * Responses are forwarded unchanged.
 * A node forwards nothing until it sees a header. A header not followed at
   once by a data flit (ring_in_valid low, or another header) is a cut
-  packet: its write is not done, and the node starts over, treating a new
-  header as such.
+  packet: its write or read is not done, and the node starts over, treating
+  a new header as such. The header has already been forwarded by then, so it
+  travels to the end of the ring alone and no later node acts on it.
 * While ring_rst_n is low, and in the first ring cycles after it (two cycles
   of reset synchronizer), ring_out_valid is low and nothing is taken. The
   first header that arrives after that is taken.
@@ -314,5 +315,5 @@ Transfers during and right after each reset
    beat with llr_first is taken as soon as llr_ready rises; earlier beats are
    dropped. A frame that was in progress is lost. During a ring reset the
    node forwards nothing; a packet cut by the reset of a neighbour is
-   dropped by the next node. The core decodes on through a ring reset with its
+   ignored by every later node. The core decodes on through a ring reset with its
    shadow.
