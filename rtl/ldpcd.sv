@@ -653,4 +653,22 @@ module ldpcd
         .dec_last       (dec_last)
     );
 
+    // DECIDED SLOT CHECK
+    // Slot t mod 4 of the k = 1 and k = 2 banks and slot (t+1) mod 4 of the k = 2 banks hold the
+    // last Q of the decided positions t-1 and t-2, which no phase of step t may overwrite.
+    logic [1:0] decided_slot;
+    logic [1:0] decided_next_slot;
+
+    assign decided_slot = window_row[1:0];
+    assign decided_next_slot = window_row[1:0] + 2'd1;
+
+    assert property (@(posedge core_clk) disable iff (!core_reset_n)
+        !(bank_write_enable[2] && bank_write_address[2][7:6] == decided_slot));
+    assert property (@(posedge core_clk) disable iff (!core_reset_n)
+        !(bank_write_enable[3] && bank_write_address[3][7:6] == decided_slot));
+    assert property (@(posedge core_clk) disable iff (!core_reset_n)
+        !(bank_write_enable[4] && (bank_write_address[4][7:6] == decided_slot || bank_write_address[4][7:6] == decided_next_slot)));
+    assert property (@(posedge core_clk) disable iff (!core_reset_n)
+        !(bank_write_enable[5] && (bank_write_address[5][7:6] == decided_slot || bank_write_address[5][7:6] == decided_next_slot)));
+
 endmodule

@@ -30,6 +30,9 @@ module ldpcd_edge_bank (
         read_data <= macro_data;
     end
 
+    // The macro has no collision logic, so a read and a write of one address must never meet.
+    assert property (@(posedge clk) !(read_enable_q && write_enable_q && read_address_q == write_address_q));
+
     // MACRO
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
