@@ -34,3 +34,52 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before the power grid and the chains are stitched after global placement"
+
+# PORTS THAT THE LIMITS LEAVE OPEN
+# Clock and reset drivers, the functional ports during scan shift and the chain
+# ports in func keep the budgets of their interface, as the SDC sets them.
+[[timing.port]]
+name = "*_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 50
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_2"
+load_ff = 10
