@@ -35,7 +35,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=edges", "+test=dec_stall", "+test=starve", "+test=core_reset",
-                 "+test=ring_reset", "+test=ring_regs", "+test=race", "+test=cut", "+test=no_config", "+test=long"]
+                 "+test=ring_reset", "+test=ring_regs", "+test=race", "+test=cut", "+test=no_config", "+test=long",
+                 "+test=complement"]
   },
   "spec": "doc/spec.rst",
   "model": "model/ldpcd_model.py",

@@ -158,6 +158,17 @@ def main():
         race.frame(4, 4, default, ebn0, alternative=complemented)
     cases.append(race)
 
+    inverted = tuple(value ^ 0xFF for value in default)
+    complement = Case("complement", 106, (
+        f"Three frames with N = 4 at Eb/N0 = {ebn0} dB: L = 6 with every entry of the default "
+        f"shift table complemented, L = 4 with the default table, and L = 6 with the default table. "
+        f"Between the first and the last frame every bit of every entry takes both values, and "
+        f"L = 6 reaches check position 5 in all six slots."))
+    complement.frame(6, 4, inverted, ebn0)
+    complement.frame(4, 4, default, ebn0)
+    complement.frame(6, 4, default, ebn0)
+    cases.append(complement)
+
     total = 0
     for case in cases:
         case.replay()

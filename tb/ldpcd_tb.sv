@@ -371,6 +371,13 @@ module ldpcd_tb;
   int blocked_run = 0;
   int blocked_run_max = 0;
 
+  // The window starts frame F+1 two steps after the last user position of frame F, so with
+  // dec_ready high no beat of position 4 or later of frame F+1 may be taken before the last
+  // output beat of frame F. Runs that stall the output or reset the core clear the bit.
+  localparam int POSITION_BEATS = 128;
+  bit lookahead_check = 1;
+  longint first_beat_taken [$];  // llr_accepted at each llr_first taken
+
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
     if (!powered_up) begin
@@ -405,6 +412,8 @@ module ldpcd_tb;
         fail("dec_valid before the configuration is valid");
 
       if (llr_valid && llr_ready) begin
+        if (llr_first)
+          first_beat_taken.push_back(llr_accepted);
         llr_accepted++;
         if (!taken_since_reset)
           note($sformatf("first LLR beat taken in core cycle %0d after reset release", core_up_cycles));
@@ -418,6 +427,12 @@ module ldpcd_tb;
         blocked_run = 0;
       end
 
+      if (dec_valid && dec_ready && dec_last && lookahead_check
+          && first_beat_taken.size() > delivery_index + 1
+          && llr_accepted - first_beat_taken[delivery_index + 1] > 4 * POSITION_BEATS)
+        fail($sformatf("%0d beats of frame %0d taken before the last output beat of frame %0d (at most %0d)",
+                       llr_accepted - first_beat_taken[delivery_index + 1], delivery_index + 1, delivery_index,
+                       4 * POSITION_BEATS));
       if (dec_valid && dec_ready)
         check_beat({dec_last, dec_data});
       dec_held = dec_valid && !dec_ready;
@@ -831,6 +846,7 @@ module ldpcd_tb;
     frames = '{workload, workload + 1};
     foreach (frames[index])
       expect_frame(frames[index]);
+    lookahead_check = 0;
 
     release_both_resets();
     program_frame(frames[0], 1);
@@ -901,6 +917,7 @@ module ldpcd_tb;
     foreach (frames[index])
       expect_frame(frames[index]);
 
+    lookahead_check = 0;
     release_both_resets();
     program_frame(frames[0], 1);
     read_frames_base();
@@ -974,6 +991,7 @@ module ldpcd_tb;
     frames_before_reset = '{first, first, first};
     frames_after_reset = '{first, first};
     frames_last = '{other};
+    lookahead_check = 0;
 
     release_both_resets();
     program_frame(first, 1);
@@ -1401,6 +1419,48 @@ module ldpcd_tb;
     wait_status_bit(1, 1'b1, "shadow after the frame");
   endtask
 
+  // RUN: COMPLEMENT
+
+  // Junk beats follow the L = 4 frame while the window is still on the frame before it. They
+  // are held until the L = 4 frame starts and then dropped, because only then is its length known.
+  task automatic run_complement();
+    int complement;
+    int frames [$];
+    logic [15:0] positions_base, status_before, status_after;
+    load_case("complement", complement);
+    frames = '{complement, complement + 1, complement + 2};
+    foreach (frames[index])
+      expect_frame(frames[index]);
+
+    release_both_resets();
+    program_frame(frames[0], 1);
+    read_frames_base();
+    ring_read(POSITIONS, positions_base);
+    ring_read(STATUS, status_before);
+    ring_write(CONTROL, 16'h0001);
+    fork
+      begin
+        @(negedge core_clk);
+        source_frames(frames[0:1]);
+        source_junk(frames[2], 0, 40);
+        source_frames(frames[2:2]);
+      end
+      follow_configurations(frames);
+    join
+    wait_checked(frames.size());
+
+    // two termination steps run after the last output beat
+    repeat (2 * 2150 + 200) @(posedge core_clk);
+    repeat (40) @(posedge ring_clk);
+    wait_status_bit(2, 1'b0, "window idle after the complement case");
+    expect_register(FRAMES, frames_base + 16'd3, "frames started after the complement case");
+    expect_register(POSITIONS, positions_base + 16'd16, "positions decided after the complement case");
+    ring_read(STATUS, status_after);
+    if (status_after[15:8] != status_before[15:8])
+      fail($sformatf("STATUS cut count went from %0d to %0d without a cut frame", status_before[15:8],
+                     status_after[15:8]));
+  endtask
+
   // RUN SELECTION
 
   initial begin
@@ -1428,6 +1488,7 @@ module ldpcd_tb;
       "race":       limit_cycles = 200000;
       "cut":        limit_cycles = 250000;
       "no_config":  limit_cycles = 150000;
+      "complement": limit_cycles = 150000;
       default:      limit_cycles = 0;
     endcase
     if (limit_cycles == 0) begin
@@ -1449,6 +1510,7 @@ module ldpcd_tb;
       "race":       run_race();
       "cut":        run_cut();
       "no_config":  run_no_config();
+      "complement": run_complement();
       default: ;
     endcase
 

@@ -7,7 +7,7 @@ build=${BUILD_DIR:-$repo/build/tb}
 sram=${PDK_ROOT:?PDK_ROOT must point at the PDK}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period=${1:-7.142}
 shift $(( $# > 0 ? 1 : 0 ))
-runs=${*:-workload edges dec_stall starve core_reset ring_reset ring_regs race cut no_config long}
+runs=${*:-workload edges dec_stall starve core_reset ring_reset ring_regs race cut no_config long complement}
 
 cd "$repo"
 mkdir -p "$build"
