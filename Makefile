@@ -1,0 +1,176 @@
+# ==============================================================================
+# TESTS AND SIGN-OFF
+# ==============================================================================
+
+SIGNOFF_CONFIG := signoff/ldpcd.toml
+
+.PHONY: ci test tables cases signoff-function signoff-early
+
+# The README's test command, run by CI.
+ci:
+	scripts/ci.sh
+
+test:
+	python3 -m pytest -q model
+	tests/unit/run.sh
+	tests/unit/run_ring.sh
+	tests/ring4/run.sh
+	tests/reset_x/run.sh
+	tb/run.sh
+
+# Generated RTL tables and bench cases, from the reference model.
+tables:
+	python3 model/gen_tables.py
+
+cases:
+	python3 model/make_cases.py
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/function --only lock,design,bench,coverage,mutants
+
+signoff-early: build/ldpcd/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/early --early build/ldpcd/3_place.odb
+
+# ==============================================================================
+# PHYSICAL DESIGN FLOW
+# ==============================================================================
+
+LDPCD_BUILD ?= build/ldpcd
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+FLOW_BUILD := $(abspath $(LDPCD_BUILD))
+FLOW_LOGS := $(FLOW_BUILD)/logs
+FLOW_ORFS := $(FLOW_BUILD)/orfs
+FLOW_RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_SDC := constraints/ldpcd.sdc
+FLOW_SETUP := flow/setup.tcl $(FLOW_SDC)
+
+# LDPCD_RTL may name a stand-in netlist source instead of rtl/.
+FLOW_ORFS_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ORFS) NUM_CORES=$(NUM_CORES) \
+	$(if $(LDPCD_RTL),LDPCD_RTL="$(LDPCD_RTL)")
+FLOW_OPENROAD := LDPCD_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) openroad -no_init -no_splash -exit
+
+# Runs a stage script with its log, and shows the log's end if it fails.
+define flow_stage
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: $(1)"
+	@$(FLOW_OPENROAD) $(1) > $(FLOW_LOGS)/$(2).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(2).log; exit 1; }
+endef
+
+.PHONY: synth floorplan scan pdn global-place place ci-place check-floorplan flow-clean
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+scan: $(FLOW_BUILD)/2_1_scan.odb
+pdn: $(FLOW_BUILD)/2_2_pdn.odb
+global-place: $(FLOW_BUILD)/3_1_place_gp.odb
+place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/reports/place.png
+
+# SYNTHESIS
+$(FLOW_BUILD)/1_synth.v: $(FLOW_RTL) $(LDPCD_RTL) flow/config.mk $(FLOW_SDC)
+	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
+	@echo "flow: synthesis"
+	@$(FLOW_ORFS_MAKE) clean_synth > /dev/null
+	@$(FLOW_ORFS_MAKE) synth > $(FLOW_LOGS)/1_synth.log 2>&1 || { tail -n 30 $(FLOW_LOGS)/1_synth.log; exit 1; }
+	cp $(FLOW_ORFS)/results/ihp-sg13g2/ldpcd/base/1_2_yosys.v $@
+	cp $(FLOW_ORFS)/reports/ihp-sg13g2/ldpcd/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
+
+# FLOORPLAN, SCAN AND POWER GRID
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SETUP)
+	$(call flow_stage,flow/floorplan.tcl,2_floorplan)
+
+$(FLOW_BUILD)/2_1_scan.odb: $(FLOW_BUILD)/2_floorplan.odb flow/scan.tcl $(FLOW_SETUP)
+	$(call flow_stage,flow/scan.tcl,2_1_scan)
+
+$(FLOW_BUILD)/2_2_pdn.odb: $(FLOW_BUILD)/2_1_scan.odb flow/pdn.tcl $(FLOW_SETUP)
+	$(call flow_stage,flow/pdn.tcl,2_2_pdn)
+
+# PLACEMENT
+$(FLOW_BUILD)/3_1_place_gp.odb: $(FLOW_BUILD)/2_2_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_SETUP)
+	$(call flow_stage,flow/global_place.tcl,3_1_place_gp)
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_1_place_gp.odb flow/detail_place.tcl $(FLOW_SETUP)
+	$(call flow_stage,flow/detail_place.tcl,3_place)
+
+$(FLOW_BUILD)/reports/place.png: $(FLOW_BUILD)/3_place.odb flow/image.tcl
+	@echo "flow: layout image"
+	@rm -f $@
+	@LDPCD_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/image.tcl \
+		> $(FLOW_LOGS)/place_image.log 2>&1; test -f $@ || { tail -n 30 $(FLOW_LOGS)/place_image.log; exit 1; }
+
+# CHECKS
+# ci-place stops after global placement. It fails on an unconstrained
+# endpoint, a constraint that matches nothing (in every mode), an illegal
+# macro and an unconnected supply pin.
+ci-place: $(FLOW_BUILD)/3_1_place_gp.odb
+	$(call flow_stage,flow/ci_checks.tcl,ci_checks)
+	@for mode in flow func shift; do \
+		SIGNOFF_MODE=$$mode $(FLOW_OPENROAD) flow/ci_sdc.tcl > $(FLOW_LOGS)/ci_sdc_$$mode.log 2>&1 \
+			|| { tail -n 30 $(FLOW_LOGS)/ci_sdc_$$mode.log; exit 1; }; \
+	done
+	@echo "ci-place: passed"
+
+check-floorplan: $(FLOW_BUILD)/3_place.odb
+	@$(FLOW_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/reports/check_floorplan.txt 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|SKIP)|check_floorplan' $(FLOW_BUILD)/reports/check_floorplan.txt; exit $$status
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
+
+# ==============================================================================
+# BACK END
+# Clock tree, routing and final layout from the placed database, then the
+# scan shift check on the final netlist. Stages run one at a time.
+# ==============================================================================
+
+.PHONY: cts global-route route finish scan-shift backend
+
+cts: $(FLOW_BUILD)/reports/4_cts_clock.rpt
+global-route: $(FLOW_BUILD)/5_1_grt.odb
+route: $(FLOW_BUILD)/reports/5_2_route_clock.rpt
+finish: $(FLOW_BUILD)/6_final.gds
+scan-shift: $(FLOW_BUILD)/reports/scan_shift.rpt
+backend: finish scan-shift
+
+# CLOCK TREE
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow/cts.tcl $(FLOW_SETUP)
+	$(call flow_stage,flow/cts.tcl,4_cts)
+
+# A broken clock limit removes the report, so that the next run checks again.
+$(FLOW_BUILD)/reports/%_clock.rpt: $(FLOW_BUILD)/%.odb scripts/clock_report.tcl
+	@echo "flow: clock report $*"
+	@CLOCK_REPORT_STAGE=$* $(FLOW_OPENROAD) scripts/clock_report.tcl > $(FLOW_LOGS)/$*_clock.log 2>&1 \
+		|| { sed -n '/^clock report for/,$$p' $(FLOW_LOGS)/$*_clock.log; rm -f $@; exit 1; }
+	@cat $@
+
+# ROUTING
+$(FLOW_BUILD)/5_1_grt.odb: export ROUTE_STEP = global
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/reports/4_cts_clock.rpt flow/route.tcl $(FLOW_SETUP)
+	$(call flow_stage,flow/route.tcl,5_1_grt)
+	@cat $(FLOW_BUILD)/reports/5_1_congestion.rpt $(FLOW_BUILD)/reports/5_1_grt_timing.rpt
+
+$(FLOW_BUILD)/5_2_route.odb: export ROUTE_STEP = detail
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl $(FLOW_SETUP)
+	$(call flow_stage,flow/route.tcl,5_2_route)
+	@cat $(FLOW_BUILD)/reports/5_2_route_drc_count.rpt $(FLOW_BUILD)/reports/5_2_route_timing.rpt
+
+# FINAL LAYOUT
+# The stage draws route.png, which needs a GUI session.
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_2_route.odb flow/finish.tcl $(FLOW_SETUP)
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: flow/finish.tcl"
+	@LDPCD_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash flow/finish.tcl > $(FLOW_LOGS)/6_final.log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/6_final.log; rm -f $@; exit 1; }
+	@test -f $@ || { tail -n 30 $(FLOW_LOGS)/6_final.log; exit 1; }
+	@cat $(FLOW_BUILD)/reports/6_final_drc_count.rpt
+
+# SCAN SHIFT
+$(FLOW_BUILD)/reports/scan_shift.rpt: $(FLOW_BUILD)/6_final.gds scripts/scan_shift
+	@echo "flow: scan shift"
+	@scripts/scan_shift --netlist $(FLOW_BUILD)/6_final.v --chains $(FLOW_BUILD)/reports/scan_chains.txt \
+		--work $(FLOW_BUILD)/scan_shift --report $@ > $(FLOW_LOGS)/scan_shift.log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/scan_shift.log; rm -f $@; exit 1; }
+	@cat $@
