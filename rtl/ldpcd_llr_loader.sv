@@ -41,6 +41,30 @@ module ldpcd_llr_loader (
     logic [2:0] slot;          // its buffer slot, also the slot of the held beat
     logic       filled;        // the cut has zero-filled a position
 
+    // PORT REGISTER
+    // Beats enter a register first, so llr_ready depends on no input of the same cycle.
+    logic        port_valid;
+    logic        port_first;
+    logic [23:0] port_data;
+    logic        port_taken;
+
+    assign llr_ready = (state != IDLE) && (!port_valid || port_taken);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_valid <= 1'b0;
+        end else if (llr_ready) begin
+            port_valid <= llr_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (llr_ready) begin
+            port_first <= llr_first;
+            port_data <= llr_data;
+        end
+    end
+
     // BEAT HOLDING REGISTER
     logic        hold_valid;
     logic        hold_second;
@@ -73,20 +97,20 @@ module ldpcd_llr_loader (
     assign slot_open = !buffered_positions[3];
     assign position_allowed = (position[9:2] == 8'd0) || !frame_pending;
     assign frame_complete = !frame_pending && position == frame_length && beat == 7'd0;
-    assign load_ready = hold_open && slot_open && position_allowed && !frame_complete && !llr_first;
-    assign seek_ready = !llr_first || (hold_open && slot_open);
+    assign load_ready = hold_open && slot_open && position_allowed && !frame_complete && !port_first;
+    assign seek_ready = !port_first || (hold_open && slot_open);
     assign zero_fill = (state == CUT) && !hold_valid && slot_open && position_allowed && !frame_complete;
 
     always_comb begin
         case (state)
-            SEEK: llr_ready = seek_ready;
-            LOAD: llr_ready = load_ready;
-            default: llr_ready = 1'b0;
+            SEEK: port_taken = port_valid && seek_ready;
+            LOAD: port_taken = port_valid && load_ready;
+            default: port_taken = 1'b0;
         endcase
     end
 
-    assign take_first = (state == SEEK) && llr_valid && llr_first && seek_ready;
-    assign take_beat = take_first || ((state == LOAD) && llr_valid && load_ready);
+    assign take_first = (state == SEEK) && port_valid && port_first && seek_ready;
+    assign take_beat = take_first || ((state == LOAD) && port_valid && load_ready);
 
     // STATE
     always_ff @(posedge clk or negedge rst_n) begin
@@ -115,7 +139,7 @@ module ldpcd_llr_loader (
                 LOAD: begin
                     if (frame_complete) begin
                         state <= SEEK;
-                    end else if (llr_valid && llr_first) begin
+                    end else if (port_valid && port_first) begin
                         state <= CUT;
                     end
                 end
@@ -204,7 +228,7 @@ module ldpcd_llr_loader (
 
     always_ff @(posedge clk) begin
         if (take_beat) begin
-            hold_data <= llr_data;
+            hold_data <= port_data;
             hold_column <= beat[6];
             hold_lane <= beat[5:4];
             hold_word <= beat[3:0];

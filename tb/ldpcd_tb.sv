@@ -372,9 +372,11 @@ module ldpcd_tb;
   int blocked_run_max = 0;
 
   // The window starts frame F+1 two steps after the last user position of frame F, so with
-  // dec_ready high no beat of position 4 or later of frame F+1 may be taken before the last
-  // output beat of frame F. Runs that stall the output or reset the core clear the bit.
+  // dec_ready high no beat of position 4 or later of frame F+1 may be loaded before the last
+  // output beat of frame F. The port register may hold one more beat. Runs that stall the
+  // output or reset the core clear the bit.
   localparam int POSITION_BEATS = 128;
+  localparam int PORT_REGISTER_BEATS = 1;
   bit lookahead_check = 1;
   longint first_beat_taken [$];  // llr_accepted at each llr_first taken
 
@@ -429,10 +431,10 @@ module ldpcd_tb;
 
       if (dec_valid && dec_ready && dec_last && lookahead_check
           && first_beat_taken.size() > delivery_index + 1
-          && llr_accepted - first_beat_taken[delivery_index + 1] > 4 * POSITION_BEATS)
+          && llr_accepted - first_beat_taken[delivery_index + 1] > 4 * POSITION_BEATS + PORT_REGISTER_BEATS)
         fail($sformatf("%0d beats of frame %0d taken before the last output beat of frame %0d (at most %0d)",
                        llr_accepted - first_beat_taken[delivery_index + 1], delivery_index + 1, delivery_index,
-                       4 * POSITION_BEATS));
+                       4 * POSITION_BEATS + PORT_REGISTER_BEATS));
       if (dec_valid && dec_ready)
         check_beat({dec_last, dec_data});
       dec_held = dec_valid && !dec_ready;
