@@ -4,7 +4,7 @@
 
 SIGNOFF_CONFIG := signoff/ldpcd.toml
 
-.PHONY: ci test tables cases signoff-function signoff-early
+.PHONY: ci test tables cases signoff signoff-function signoff-early
 
 # The README's test command, run by CI.
 ci:
@@ -24,6 +24,10 @@ tables:
 
 cases:
 	python3 model/make_cases.py
+
+# Full rebuild to GDS, the sign-off command and the project's own checks. Hours.
+signoff:
+	scripts/signoff.sh
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/function --only lock,design,bench,coverage,mutants
@@ -151,9 +155,14 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/reports/4_cts_c
 	$(call flow_stage,flow/route.tcl,5_1_grt)
 	@cat $(FLOW_BUILD)/reports/5_1_congestion.rpt $(FLOW_BUILD)/reports/5_1_grt_timing.rpt
 
-$(FLOW_BUILD)/5_2_route.odb: export ROUTE_STEP = detail
+# Timing is repaired again on the extracted parasitics of the first route.
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl $(FLOW_SETUP)
-	$(call flow_stage,flow/route.tcl,5_2_route)
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: flow/route.tcl, detail and repair"
+	@ROUTE_STEP=detail $(FLOW_OPENROAD) flow/route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/5_2_route.log; rm -f $@; exit 1; }
+	@ROUTE_STEP=repair $(FLOW_OPENROAD) flow/route.tcl > $(FLOW_LOGS)/5_2_route_repair.log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/5_2_route_repair.log; rm -f $@; exit 1; }
 	@cat $(FLOW_BUILD)/reports/5_2_route_drc_count.rpt $(FLOW_BUILD)/reports/5_2_route_timing.rpt
 
 # FINAL LAYOUT

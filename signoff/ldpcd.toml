@@ -1,11 +1,15 @@
-include = "signoff/ldpcd.limits.toml"
+include = ["signoff/ldpcd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# The flow's output folder; another with -D build=FOLDER
+[vars]
+build = "build/ldpcd"
+
 [files]
-synth = "build/ldpcd/1_synth.v"
-odb = "build/ldpcd/6_final.odb"
-gds = "build/ldpcd/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"

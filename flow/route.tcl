@@ -1,0 +1,226 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# ROUTE_STEP is global (4_cts.odb to 5_1_grt.odb), detail (5_1_grt.odb to
+# 5_2_route.odb) or repair (5_2_route.odb and its parasitics to 5_2_route.odb).
+set step global
+if {[info exists ::env(ROUTE_STEP)]} {
+    set step $::env(ROUTE_STEP)
+}
+if {$step ni {global detail repair}} {
+    error "route: unknown step $step"
+}
+
+set diode sg13g2_antennanp
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+proc timing_summary {file} {
+    set summary [open $file w]
+    foreach scene {slow fast} {
+        puts $summary [format "%-4s  setup %7.3f ns  tns %8.3f ns  hold %7.3f ns" $scene \
+            [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+    }
+    close $summary
+    puts [read [open $file]]
+}
+
+proc timing_reports {prefix} {
+    global report_dir
+    report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 > $report_dir/${prefix}_setup_slow.rpt
+    report_checks -path_delay max -scenes fast -digits 3 > $report_dir/${prefix}_setup_fast.rpt
+    report_checks -path_delay min -scenes slow -digits 3 > $report_dir/${prefix}_hold_slow.rpt
+    report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3 > $report_dir/${prefix}_hold_fast.rpt
+    timing_summary $report_dir/${prefix}_timing.rpt
+}
+
+# The SDC takes its port reference from the clock arrivals when it is read,
+# so it is read again once parasitics are annotated.
+set ::clock_tree_built 1
+if {$step eq "global"} {
+    read_stage 4_cts.odb
+} elseif {$step eq "detail"} {
+    read_stage 5_1_grt.odb
+} else {
+    read_stage 5_2_route.odb
+}
+set_propagated_clock [all_clocks]
+
+# LAYERS
+# Signals and clocks stay on Metal2 to Metal5, Metal1 serves pin access only.
+# TopMetal1 holds the supply straps and TopMetal2 belongs to the chip.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Every pin is reached through Metal2, so it is kept light. On IHP these
+# adjustments halve the detailed routing time against a flat 0.2.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+if {$step eq "global"} {
+    # GLOBAL ROUTE
+    # Congestion is judged here. An overflow stops the flow before the
+    # detailed router, with the congestion markers in the report.
+    pin_access
+    set congestion_markers $report_dir/5_1_congestion_markers.rpt
+    set failed [catch {
+        tee -file $build_dir/logs/5_1_grt_route.log {
+            global_route -congestion_iterations 100 -congestion_report_file $congestion_markers -verbose
+        }
+    } message]
+
+    set table [open $build_dir/logs/5_1_grt_route.log]
+    set lines [split [read $table] \n]
+    close $table
+    set excerpt {}
+    set keep 0
+    foreach line $lines {
+        if {[string match "*Final congestion report*" $line]} {
+            set keep 1
+        }
+        if {$keep} {
+            lappend excerpt $line
+            if {[string match "Total*" [string trim $line]]} {
+                set keep 0
+            }
+        }
+        if {[string match "*Total wirelength*" $line] || [string match "*GRT-0116*" $line]} {
+            lappend excerpt $line
+        }
+    }
+    set congestion [open $report_dir/5_1_congestion.rpt w]
+    puts $congestion [join $excerpt \n]
+    close $congestion
+
+    if {$failed} {
+        write_stage 5_1_grt_failed.odb
+        error "route: global route overflows ($message), see $report_dir/5_1_congestion.rpt"
+    }
+
+    # REPAIR AT GLOBAL ROUTE
+    # Routed wires show slopes and loads that placement missed. Setup reads
+    # pessimistic here and recovers once extracted, so it is repaired to no
+    # margin.
+    estimate_parasitics -global_routing
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    timing_summary $report_dir/5_1_grt_timing_unrepaired.rpt
+    repair_design
+    repair_timing -setup -setup_margin 0 -repair_tns 50 -verbose
+    repair_timing -hold -hold_margin 0.05 -verbose
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion_markers
+    estimate_parasitics -global_routing
+    timing_reports 5_1_grt
+
+    # ANTENNAS
+    global_route -start_incremental
+    repair_antennas $diode -iterations 5 -ratio_margin 20
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion_markers
+    check_placement
+    global_connect
+
+    write_stage 5_1_grt.odb
+    exit
+}
+
+set drc_report $report_dir/5_2_route_drc.rpt
+set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+
+if {$step eq "detail"} {
+    # DETAILED ROUTE
+    if {![grt::have_routes]} {
+        error "route: $build_dir/5_1_grt.odb has no global routes"
+    }
+    detailed_route {*}$route_args
+} else {
+    # REPAIR AFTER EXTRACTION
+    # Routed wires differ from the estimates in both ways. Long nets can be
+    # slower than global route showed, and short paths into the SRAMs faster.
+    # Both are repaired on the extracted parasitics, and only the nets of new
+    # or moved cells are routed again.
+    read_spef $build_dir/5_2_route.spef
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    set worst [tcl::mathfunc::min {*}[lmap {scene check} {slow max fast max slow min fast min} {
+        sta::worst_slack_scene $scene $check}]]
+    if {$worst >= 0} {
+        puts "route: no repair needed after extraction"
+        timing_reports 5_2_route
+        exit
+    }
+
+    set block [ord::get_db_block]
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [$inst getLocation]
+    }
+    global_route -start_incremental
+    # Sign-off reads the slow corner with 11% more wire resistance than this
+    # extraction, hence the setup margin.
+    repair_design
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin 0.05 -verbose
+    detailed_placement
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr changed
+            }
+        }
+    }
+    puts "route: $changed nets to route again"
+    global_route -end_incremental
+    detailed_route {*}$route_args
+}
+
+# ANTENNAS
+# New diodes reroute their nets, which can break other antennas.
+set rounds 0
+while {[check_antennas -report_file $report_dir/5_2_antennas.rpt] > 0 && $rounds < 3} {
+    repair_antennas $diode -iterations 1 -ratio_margin 20
+    check_placement
+    global_connect
+    detailed_route {*}$route_args
+    incr rounds
+}
+set antennas [check_antennas -report_file $report_dir/5_2_antennas.rpt]
+set violations [drt::detailed_route_num_drvs]
+global_connect
+
+# The database is written ahead of extraction, which drops the router's
+# patches.
+write_stage 5_2_route.odb
+
+set summary [open $report_dir/5_2_route_drc_count.rpt w]
+puts $summary "router violations $violations"
+puts $summary "antenna violations $antennas (after $rounds repair rounds)"
+close $summary
+puts "route: $violations router violations, $antennas antenna violations"
+
+# TIMING AFTER ROUTING
+# Extracted values reach the timer only through a SPEF that is read back.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/5_2_route.spef
+read_spef $build_dir/5_2_route.spef
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+if {$step eq "detail"} {
+    timing_summary $report_dir/5_2_route_timing_unrepaired.rpt
+} else {
+    timing_reports 5_2_route
+}
+
+if {$violations > 0 || $antennas > 0} {
+    error "route: $violations router violations and $antennas antenna violations left"
+}

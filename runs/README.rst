@@ -1,0 +1,49 @@
+Runs
+====
+
+One row per run of the flow that decided something. Slack is the worst at
+the slow corner (setup) and at the fast corner (hold), in ns, from the flow's
+own reports at the stage reached; sign-off figures are marked as such. Area
+is the standard-cell area in um2 without fill. A run record (``rNN_*.rst``)
+gives the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area
+     - note
+   * - r01
+     - detailed placement
+     - -0.49
+     - -0.49
+     - -0.67
+     - -
+     - -
+     - 445,330
+     - first synthesis, first outline 1,700 x 1,740 um, 45.9 %
+   * - r02
+     - detailed placement
+     - +0.22
+     - 0.00
+     - -0.67
+     - -
+     - -
+     - 445,695
+     - outline 1,680 x 1,700 um, 47.5 %; hold is the SRAM inputs before repair
+   * - r03
+     - global route
+     - +0.20 (place), -1.53 (groute)
+     - 0.00 (place)
+     - -0.66
+     - 0
+     - -
+     - 446,039
+     - wider, lower outline 2,240 x 1,160 um with row 4 west of the notch, 52.4 %;
+       its clock tree reached 3.33 ns insertion against 2.7 ns, not adopted

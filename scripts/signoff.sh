@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Rebuilds the block to GDS and runs the sign-off command and the project's own checks.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff_own
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local log=build/signoff_own/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/      /'
+    fi
+}
+
+# LAYOUT
+step flow make backend NUM_CORES=8
+
+# OWN CHECKS
+step floorplan env CHECK_DB=build/ldpcd/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+step clock_tree test -s build/ldpcd/reports/5_2_route_clock.rpt
+step scan_shift test -s build/ldpcd/reports/scan_shift.rpt
+step reset_x env BUILD_DIR=build/signoff_own/reset_x tests/reset_x/run.sh
+
+# SIGN-OFF
+step signoff signoff run signoff/ldpcd.toml -j 12
+tail -n 3 build/signoff_own/signoff.log
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
