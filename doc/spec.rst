@@ -422,3 +422,17 @@ half-finished handshake survives the reset.
 Modes are ``func`` and ``shift``. The block has full scan, eight core chains
 and one ring chain, and its clock gates (sg13g2_slgcp_1 behind a wrapper) take
 scan_en as their test enable. Scan ports are declared in the RTL.
+
+Floorplan
+---------
+
+The eight SRAMs stand in four rows of two, west and east of a central
+corridor, with their pin edges facing two horizontal processing channels:
+channel 0 holds the column 0 variable lanes, the check halves of column 0 and
+the decision buffer, and channel 1 the column 1 lanes, the check halves of
+column 1 and the ring node. Only the three-edge sums and parities of the check
+lanes cross between the channels, through the corridor, which also carries
+the clock trunk. The outline, the rows, the pins, the power grid and the
+derivation of the sizes and margins are in the floorplan notes
+(``doc/floorplan.rst``); the abutment, clock and supply assumptions for the
+chip are in the integration notes (``doc/integration.rst``).

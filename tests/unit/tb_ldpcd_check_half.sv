@@ -46,7 +46,12 @@ module tb_ldpcd_check_half;
             value = round_half_away(32.0 * phi_function(m / 8.0));
             phi_ref[m] = value > 255 ? 255 : value;
         end
+        // A zero sum answers the smallest magnitude whose phi value rounds to 0.
         inverse_ref[0] = 127;
+        for (int m = 127; m > 0; m--) begin
+            if (phi_ref[m] == 0)
+                inverse_ref[0] = m;
+        end
         for (int u = 1; u < 2048; u++) begin
             value = round_half_away(8.0 * phi_function(u / 32.0));
             inverse_ref[u] = value > 127 ? 127 : value;
