@@ -161,8 +161,10 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl $(FLOW_SET
 	@echo "flow: flow/route.tcl, detail and repair"
 	@ROUTE_STEP=detail $(FLOW_OPENROAD) flow/route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1 \
 		|| { tail -n 30 $(FLOW_LOGS)/5_2_route.log; rm -f $@; exit 1; }
-	@ROUTE_STEP=repair $(FLOW_OPENROAD) flow/route.tcl > $(FLOW_LOGS)/5_2_route_repair.log 2>&1 \
-		|| { tail -n 30 $(FLOW_LOGS)/5_2_route_repair.log; rm -f $@; exit 1; }
+	@for round in 1 2; do \
+		ROUTE_STEP=repair $(FLOW_OPENROAD) flow/route.tcl > $(FLOW_LOGS)/5_2_route_repair_$$round.log 2>&1 \
+			|| { tail -n 30 $(FLOW_LOGS)/5_2_route_repair_$$round.log; rm -f $@; exit 1; }; \
+	done
 	@cat $(FLOW_BUILD)/reports/5_2_route_drc_count.rpt $(FLOW_BUILD)/reports/5_2_route_timing.rpt
 
 # FINAL LAYOUT

@@ -16,8 +16,8 @@ check_placement
 global_connect
 
 # DRC AFTER FILL
-# The router's checker marks some false violations at its tile edges, so
-# the count is reported and judged against the router's own.
+# The router's checker can mark false violations at its tile edges, so its
+# count is reported beside the router's own and not judged here.
 drt::check_drc -output_file $report_dir/6_final_drc.rpt
 set markers [open $report_dir/6_final_drc.rpt]
 set drc_count [regexp -all -line {^violation type} [read $markers]]

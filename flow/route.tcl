@@ -21,6 +21,8 @@ proc timing_summary {file} {
             [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
             [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
     }
+    puts $summary [format "electrical  slew %d  capacitance %d" [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count]]
     close $summary
     puts [read [open $file]]
 }
@@ -99,14 +101,14 @@ if {$step eq "global"} {
     }
 
     # REPAIR AT GLOBAL ROUTE
-    # Routed wires show slopes and loads that placement missed. Setup reads
-    # pessimistic here and recovers once extracted, so it is repaired to no
-    # margin.
+    # Routed wires show slopes and loads that placement missed. The slope and
+    # load margins leave room for the extracted wires. Setup reads pessimistic
+    # here and recovers once extracted, so it is repaired to no margin.
     estimate_parasitics -global_routing
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
     timing_summary $report_dir/5_1_grt_timing_unrepaired.rpt
-    repair_design
+    repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0 -repair_tns 50 -verbose
     repair_timing -hold -hold_margin 0.05 -verbose
     global_route -start_incremental
@@ -141,13 +143,15 @@ if {$step eq "detail"} {
     # Routed wires differ from the estimates in both ways. Long nets can be
     # slower than global route showed, and short paths into the SRAMs faster.
     # Both are repaired on the extracted parasitics, and only the nets of new
-    # or moved cells are routed again.
+    # or moved cells are routed again. New nets are timed without wires until
+    # the next extraction, so the Makefile runs this step twice.
     read_spef $build_dir/5_2_route.spef
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
     set worst [tcl::mathfunc::min {*}[lmap {scene check} {slow max fast max slow min fast min} {
         sta::worst_slack_scene $scene $check}]]
-    if {$worst >= 0} {
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$worst >= 0 && $electrical == 0} {
         puts "route: no repair needed after extraction"
         timing_reports 5_2_route
         exit
@@ -161,7 +165,7 @@ if {$step eq "detail"} {
     global_route -start_incremental
     # Sign-off reads the slow corner with 11% more wire resistance than this
     # extraction, hence the setup margin.
-    repair_design
+    repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
     repair_timing -hold -hold_margin 0.05 -verbose
     detailed_placement
