@@ -32,6 +32,27 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in scan mode the reset synchronizers pass the reset ports straight through, so the tester controls reset"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.copy_request", "u_config_crossing.copy_acknowledge",
+        "u_config_crossing.status_request", "u_config_crossing.status_acknowledge"]
+reason = "four-phase request and acknowledge of the configuration copy and the status snapshot, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_config_crossing.core_running", "u_config_crossing.ring_running"]
+reason = "the reset state of each domain, synchronized into the other, holds that side of both handshakes clear"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.config_staging", "u_config_crossing.staged_valid"]
+reason = "staging copy loaded by the ring domain on the request and held still until the core has seen the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.status_staging"]
+reason = "status snapshot loaded by the core on the request and held still until the ring domain has seen the synchronized acknowledge"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
