@@ -168,12 +168,13 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl $(FLOW_SET
 	@cat $(FLOW_BUILD)/reports/5_2_route_drc_count.rpt $(FLOW_BUILD)/reports/5_2_route_timing.rpt
 
 # FINAL LAYOUT
-# The stage draws route.png, which needs a GUI session.
+# The stage draws route.png, which needs a GUI session. Without -exit a GUI
+# session waits forever after an error.
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_2_route.odb flow/finish.tcl $(FLOW_SETUP)
 	@mkdir -p $(FLOW_LOGS)
 	@echo "flow: flow/finish.tcl"
 	@LDPCD_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-		openroad -gui -no_splash flow/finish.tcl > $(FLOW_LOGS)/6_final.log 2>&1 \
+		openroad -gui -no_splash -exit flow/finish.tcl > $(FLOW_LOGS)/6_final.log 2>&1 \
 		|| { tail -n 30 $(FLOW_LOGS)/6_final.log; rm -f $@; exit 1; }
 	@test -f $@ || { tail -n 30 $(FLOW_LOGS)/6_final.log; exit 1; }
 	@cat $(FLOW_BUILD)/reports/6_final_drc_count.rpt

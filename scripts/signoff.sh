@@ -26,7 +26,7 @@ step flow make backend NUM_CORES=8
 
 # OWN CHECKS
 step floorplan env CHECK_DB=build/ldpcd/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-step clock_tree test -s build/ldpcd/reports/5_2_route_clock.rpt
+step clock_tree env CLOCK_REPORT_STAGE=6_final LDPCD_BUILD=build/ldpcd NUM_CORES=8 openroad -no_init -no_splash -exit scripts/clock_report.tcl
 step scan_shift test -s build/ldpcd/reports/scan_shift.rpt
 step reset_x env BUILD_DIR=build/signoff_own/reset_x tests/reset_x/run.sh
 
