@@ -167,10 +167,17 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl $(FLOW_SET
 	done
 	@cat $(FLOW_BUILD)/reports/5_2_route_drc_count.rpt $(FLOW_BUILD)/reports/5_2_route_timing.rpt
 
+# ECO
+# Drivers too weak for their routed wires are sized up, and setup is repaired
+# with the margin of the sign-off corner's wire capacitance.
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl $(FLOW_SETUP)
+	$(call flow_stage,flow/eco.tcl,5_3_eco)
+	@cat $(FLOW_BUILD)/reports/5_3_eco_drc_count.rpt $(FLOW_BUILD)/reports/5_3_eco_timing.rpt
+
 # FINAL LAYOUT
 # The stage draws route.png, which needs a GUI session. Without -exit a GUI
 # session waits forever after an error.
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_2_route.odb flow/finish.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_3_eco.odb flow/finish.tcl $(FLOW_SETUP)
 	@mkdir -p $(FLOW_LOGS)
 	@echo "flow: flow/finish.tcl"
 	@LDPCD_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
-read_stage 5_2_route.odb
+read_stage 5_3_eco.odb
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
