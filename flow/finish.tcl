@@ -59,7 +59,7 @@ if {$streamed || ![file exists $build_dir/6_final.gds]} {
 }
 
 # REPORTS
-set router [open $report_dir/5_2_route_drc_count.rpt]
+set router [open $report_dir/5_3_eco_drc_count.rpt]
 set router_count [read $router]
 close $router
 set summary [open $report_dir/6_final_drc_count.rpt w]
