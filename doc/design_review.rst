@@ -71,21 +71,25 @@ covers it.
      - major
      - Supply sources only at the planned TopMetal2 crossings; the
        integration notes give the pitch.
-     - sign-off drop check with those sources (not run yet)
+     - sign-off drop check with those sources (``scripts/power_sources.tcl``
+       writes them); passed in run r04
    * - R8
      - At 1,650 x 1,680 um the macro stack overruns the core, and a smaller
        cell count cannot reach 53% by shrinking.
      - minor
      - First outline 1,700 x 1,740 um; resize by moving rows, never by
        shrinking channels.
-     - floorplan check script (utilization of the notched core)
+     - floorplan check script (utilization of the notched core); 47.5 %
+       at the smallest outline above the notch, open (runs r02, r03)
    * - R9
      - With 0.6 ns of skew between an SRAM clock pin and its DOUT registers
        the read path keeps about 0.24 ns, and input hold rises to 1.9 ns.
      - minor
      - Each macro's clock pin and its own DOUT and write registers on one
        leaf branch, within 0.15 ns.
-     - clock report script after the tree (not built yet)
+     - ``scripts/clock_report.tcl`` after the tree and on the final database
+       (worst spread 0.118 ns in r04); synthesis still shares some input
+       registers between two macros, which the script does not see (open)
    * - P1
      - Frames of different configurations overlap in the loader; "frame
        start" could mean the first LLR beat or the window's first step.
