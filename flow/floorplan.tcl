@@ -7,7 +7,10 @@ set die_width 1680.0
 set die_height 1700.0
 set core_margin 10.0
 set notch_x [expr {0.75 * $die_width}]
-set notch_y [expr {$die_height / 3.0}]
+# A third of the height lies off the 5 nm manufacturing grid, so the notch is
+# rounded up onto it. Otherwise every strap that stops at the keep-out ends
+# off the grid.
+set notch_y [expr {ceil($die_height / 3.0 / 0.005) * 0.005}]
 
 # The core edges are rounded inwards onto the site grid.
 set site_width 0.48

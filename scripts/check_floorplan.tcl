@@ -246,6 +246,43 @@ set utilization_text [format "utilization %.1f%% of the notched core (%.0f um2: 
     [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 check [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] $utilization_text floorplan_utilization
 
+# MANUFACTURING GRID
+# Supply straps and pins that stop at a keep-out inherit its coordinates, so
+# they are held to the 5 nm grid here, ahead of the DRC deck.
+set grid [expr {round(0.005 * $dbu)}]
+set offgrid {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} {
+                continue
+            }
+            foreach value [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {
+                if {$value % $grid != 0} {
+                    lappend offgrid "[$net getName] [[$shape getTechLayer] getName] [um [$shape yMax]]"
+                    break
+                }
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            foreach value [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {
+                if {$value % $grid != 0} {
+                    lappend offgrid "pin [$bterm getName]"
+                    break
+                }
+            }
+        }
+    }
+}
+check [expr {[llength $offgrid] == 0}] "[llength $offgrid] supply or pin shapes off the 5 nm grid[details $offgrid]"
+
 # PINS
 # The sides come from the port table of the interface notes.
 set interface [open $project_dir/doc/interface.rst]
