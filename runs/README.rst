@@ -5,7 +5,8 @@ One row per run of the flow that decided something. Slack is the worst at
 the slow corner (setup) and at the fast corner (hold), in ns, from the flow's
 own reports at the stage reached; sign-off figures are marked as such. Area
 is the standard-cell area in um2 without fill. A run record (``rNN_*.rst``)
-gives the cause and the fix.
+gives the cause and the fix. The pictures show r04's placed and routed
+block (``place.png``, ``route.png``); ``r04/`` holds report excerpts.
 
 .. list-table::
    :header-rows: 1
@@ -47,3 +48,21 @@ gives the cause and the fix.
      - 446,039
      - wider, lower outline 2,240 x 1,160 um with row 4 west of the notch, 52.4 %;
        its clock tree reached 3.33 ns insertion against 2.7 ns, not adopted
+   * - r04
+     - GDS, sign-off
+     - -0.179 (sign-off)
+     - -0.179 (sign-off)
+     - +0.040 (sign-off)
+     - 0
+     - 20 (TopMetal1 off grid)
+     - 508,380 (sign-off)
+     - frozen RTL, full flow; sign-off failed slack, electrical, drc
+   * - r05
+     - GDS after ECO, sign-off
+     - see r05 record
+     - see r05 record
+     - see r05 record
+     - 0
+     - see r05 record
+     - see r05 record
+     - ECO stage on r04's routed database; slack passes

@@ -56,7 +56,18 @@ difference::
           fail setup/func/slow_1p08V_125C: -0.17881 ns (at least 0), u_bank_address.f_index[0]$_DFF_P_/Q
           to u_bank_address.write_rotation[9]$_DFF_P_/D; 1 of 8960 endpoints miss, by 0.1788 ns in all
 
-Everything else that had run by then passed, among them bench, coverage,
+The DRC deck found 20 TopMetal1 strap and pin ends off the 5 nm grid::
+
+    FAIL  drc          3 of 5 items passed, 1798 s
+          fail rule/topmetal1_drw_Offgrid: 20 of '3.1 topmetal1_drw_Offgrid: ...' at (1269.08, 578.31) ...
+          fail rule/topmetal1_pin_Offgrid: 20 of '3.1 topmetal1_pin_Offgrid: ...' at (1269.08, 578.31) ...
+
+The straps stop at the keep-out above the notch, whose height is a third of
+the die height and so lies off the grid. The verdict was::
+
+    SIGNOFF FAIL ldpcd (not signed off): 26 passed; failed: drc, slack, electrical
+
+Everything else passed, among them bench, coverage,
 mutants, gate simulation, equivalence with the synthesized netlist and with
 the RTL, crossings, structure, clocks, placement, routing, antennas, power,
 the static drop with the TopMetal2 crossing points as sources, and LVS.

@@ -8,28 +8,40 @@ standard cells after synthesis. Four instances abut in a row on a receiver
 chip, one per proximity-link channel, joined by a register ring that needs no
 strap pins.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/route.png)
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, constraints and the flow to
-GDS are in place, and RTL freeze is declared below. The table gives each
-target against the figure measured so far and the run that gave it; the runs
-are listed in `runs/README.rst`, open items in `signoff/pending`.
+The design is **not signed off**. The whole flow runs from RTL to GDS, and
+the last sign-off run (r05, after the ECO stage) passed every check but
+`electrical` and `drc`; those and the starting utilization are listed with
+their figures in `signoff/pending`. The table gives each target against the
+measured figure and the run that gave it; the runs are in `runs/README.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles per iteration | <= 528 | 524 | signoff bench, run `workload` |
-| cycles per decided position | <= 2,150 | 2,122 | signoff bench, run `workload` |
-| core clock setup, slow corner, 5% OCV | 140 MHz (7.142 ns) | +1.07 ns placed (ideal clocks), +0.44 ns after the clock tree | r04 |
-| hold, fast corner | >= 0 | +0.05 ns after the clock tree | r04 |
-| core clock insertion delay, slow | <= 2.7 ns | 2.55 ns | r04, scripts/clock_report.tcl |
-| core clock skew, macros counted | <= 0.6 ns | 0.39 ns | r04 |
-| SRAM clock pin to own registers | <= 0.15 ns | 0.097 ns worst | r04 |
-| starting utilization | 53% of the notched core | 47.5% (open) | r02, r04 |
-| IR drop | <= 3% per rail | see runs/ | sign-off run |
-| DRC, LVS | clean | see runs/ | sign-off run |
-| function: bench, coverage, mutants | pass | pass; lines 100%, branches 99.8% | signoff `--only function` |
+| cycles per iteration | <= 528 | 524 | r05, signoff bench `workload` |
+| cycles per decided position | <= 2,150 | 2,121 | r05, signoff bench `workload` |
+| setup, slow corner, 5% OCV, both modes | >= 0 at 7.142 ns | passes (r04: -0.179 ns on one endpoint) | r05, signoff `slack` |
+| hold, fast corner | >= 0 | passes (r04: +0.040 ns) | r05, signoff `slack` |
+| core clock insertion delay, slow | <= 2.7 ns | 2.43 ns (own script, macros counted) | r04, `scripts/clock_report.tcl` |
+| core clock skew, macros counted | <= 0.6 ns | 0.50 ns | r04, `scripts/clock_report.tcl` |
+| SRAM clock pin to its own registers | <= 0.15 ns | 0.118 ns worst | r04, `scripts/clock_report.tcl` |
+| starting utilization | 53% of the notched core | **47.5% (open)** | r02, r04 |
+| IR drop, supply at the TopMetal2 crossings | <= 3% per rail | 0.10% (1.18 mV at 67 mW) | r04, signoff `ir` |
+| slew, capacitance, fanout | Liberty limits | **14 slow-corner slew pins over (open)** | r05, signoff `electrical` |
+| DRC | clean | **20 TopMetal1 ends off grid (open, fixed in the floorplan script, not rerun)** | r05, signoff `drc` |
+| LVS | clean | passes | r05, signoff `lvs` |
+| bench, coverage, mutants, gate simulation, equivalence | pass | pass; lines 100%, branches 99.8% | r05 |
+| scan shift through every chain | pass | 9 chains, no mismatch | r04, `scripts/scan_shift` |
+
+The figures of r04 and r05 were made with the commits named in their run
+records; the floorplan grid fix came after them. Synthesis gives 20,027
+cells (18,707 logic cells), against the plan's estimate of 30,000: the phi
+tables and the exclusive sums map smaller than planned, and nothing was added
+to reach a size. Flat synthesis shares 43 SRAM input registers between two
+macros, which breaks the intent of design review finding R9 although the
+clock report passes; this is open as well.
 
 ## RTL freeze
 
