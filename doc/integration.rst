@@ -4,8 +4,8 @@ Elwha-LDPCD integration notes
 Four ``ldpcd`` instances stand in a row on the receiver chip, one per
 proximity-link channel, abutted west to east. This note gives what the chip
 team needs to place them unchanged. The port list and the ring protocol are in
-the interface notes (``doc/interface.rst``), the outline in the floorplan
-notes (``doc/floorplan.rst``).
+the Elwha-LDPCD interface notes, the outline in the Elwha-LDPCD floorplan
+notes.
 
 Abutment and the ring
 ---------------------

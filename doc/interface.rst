@@ -3,7 +3,7 @@ Elwha-LDPCD interface
 
 This note gives what is seen at the ports and registers of ``ldpcd``, fully
 enough to build a testbench or a driver from it. The internal working is in
-the specification (``doc/spec.rst``).
+the Elwha-LDPCD specification.
 
 Ports
 -----

@@ -9,7 +9,7 @@ through a register ring that passes from instance to instance. The block is
 built flat, as one netlist and one floorplan.
 
 The ports, the ring registers and the ordering rules at each port are given in
-the interface notes (``doc/interface.rst``). This document describes how the
+the Elwha-LDPCD interface notes. This document describes how the
 block works inside.
 
 Code
@@ -245,6 +245,12 @@ Step boundary
 Memories
 --------
 
+The organization follows "Memory-Based Low Density Parity Check Code Decoder
+Architecture Using Loosely Coupled Two Data-Flows" (Kang and Park): one word
+per edge group, written back in place, banks split so that reads and writes
+of different groups overlap, and table-based phi functions. Its 5-bit
+messages are widened to 8 bits here.
+
 Edge banks
    Six RM_IHPSG13_2P_256x32_c2_bm_bist macros, one per slot (k, j). Port A
    reads and port B writes, always full words. The edge of check row (r, i')
@@ -434,5 +440,5 @@ column 1 and the ring node. Only the three-edge sums and parities of the check
 lanes cross between the channels, through the corridor, which also carries
 the clock trunk. The outline, the rows, the pins, the power grid and the
 derivation of the sizes and margins are in the floorplan notes
-(``doc/floorplan.rst``); the abutment, clock and supply assumptions for the
-chip are in the integration notes (``doc/integration.rst``).
+(Elwha-LDPCD floorplan). The abutment, clock and supply assumptions for the
+chip are in the Elwha-LDPCD integration notes.
