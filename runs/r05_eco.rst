@@ -40,5 +40,12 @@ their paths were not read yet. Everything else passed again, and the DRC
 deck ran on a GDS that still has the off-grid strap ends of r04, since the
 floorplan change that removes them came after this run.
 
+The verdict was::
+
+    SIGNOFF FAIL ldpcd (not signed off): 27 passed; failed: drc, electrical
+
 The static drop with the supply entering at the TopMetal2 crossings was
 0.10 % (1.18 mV) at 67 mW on the workload run, against 3 % per rail.
+
+``runs/signoff.csv`` holds this run's main figures (written by
+``signoff run --record``), for the record check of later runs.
