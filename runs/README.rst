@@ -59,10 +59,10 @@ block (``place.png``, ``route.png``); ``r04/`` holds report excerpts.
      - frozen RTL, full flow; sign-off failed slack, electrical, drc
    * - r05
      - GDS after ECO, sign-off
-     - see r05 record
-     - see r05 record
-     - see r05 record
+     - +0.286 (sign-off)
+     - 0.00 (sign-off)
+     - +0.019 (sign-off)
      - 0
-     - see r05 record
-     - see r05 record
+     - 20 (TopMetal1 off grid)
+     - 508,789 (sign-off)
      - ECO stage on r04's routed database; slack passes

@@ -22,8 +22,8 @@ measured figure and the run that gave it; the runs are in `runs/README.rst`.
 |---|---|---|---|
 | cycles per iteration | <= 528 | 524 | r05, signoff bench `workload` |
 | cycles per decided position | <= 2,150 | 2,121 | r05, signoff bench `workload` |
-| setup, slow corner, 5% OCV, both modes | >= 0 at 7.142 ns | passes (r04: -0.179 ns on one endpoint) | r05, signoff `slack` |
-| hold, fast corner | >= 0 | passes (r04: +0.040 ns) | r05, signoff `slack` |
+| setup, slow corner, 5% OCV, both modes | >= 0 at 7.142 ns | +0.286 ns (r04: -0.179 ns on one endpoint) | r05, signoff `slack` |
+| hold, every corner | >= 0 | +0.019 ns (r04: +0.040 ns) | r05, signoff `slack` |
 | core clock insertion delay, slow | <= 2.7 ns | 2.43 ns (own script, macros counted) | r04, `scripts/clock_report.tcl` |
 | core clock skew, macros counted | <= 0.6 ns | 0.50 ns | r04, `scripts/clock_report.tcl` |
 | SRAM clock pin to its own registers | <= 0.15 ns | 0.118 ns worst | r04, `scripts/clock_report.tcl` |
