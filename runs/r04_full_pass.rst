@@ -1,7 +1,8 @@
 r04: first full pass to GDS and sign-off
 ========================================
 
-The frozen RTL (registered LLR port) went through the whole flow on the
+Made with commit 03f9e04 ("Route repair keeps slew and load margins and
+repeats after extraction"). The frozen RTL (registered LLR port) went through the whole flow on the
 1,680 x 1,700 um outline with 8 threads, from synthesis to GDS, and then
 through ``signoff run signoff/ldpcd.toml`` with every check.
 

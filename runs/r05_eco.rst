@@ -1,6 +1,10 @@
 r05: ECO on the routed database
 ===============================
 
+Made with commit a53aa4b ("Final report takes the router figures of the ECO
+stage"), from r04's routed database; the stages before the ECO are unchanged
+between the two commits.
+
 Both timing misses of r04 came from the difference between the flow's
 nominal extraction and the sign-off slow corner, which has 12 % more wire
 capacitance. The ECO stage (``flow/eco.tcl``) reads r04's routed database
