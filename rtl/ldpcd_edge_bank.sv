@@ -17,6 +17,9 @@ module ldpcd_edge_bank (
     logic [31:0] write_data_q;
     logic [31:0] macro_data;
 
+    // Kept apart in synthesis: wrappers fed by the same signals would otherwise share one
+    // register, which then drives macros in different rows (design review, finding R9).
+    (* keep *)
     always_ff @(posedge clk) begin
         read_enable_q <= read_enable;
         read_address_q <= read_address;
@@ -26,6 +29,7 @@ module ldpcd_edge_bank (
     end
 
     // The macro holds DOUT between reads, so the output register loads every cycle.
+    (* keep *)
     always_ff @(posedge clk) begin
         read_data <= macro_data;
     end

@@ -19,6 +19,9 @@ module ldpcd_llr_buffer (
     logic [63:0] bit_mask;
     logic [63:0] macro_data;
 
+    // Kept apart in synthesis: wrappers fed by the same signals would otherwise share one
+    // register, which then drives macros in different rows (design review, finding R9).
+    (* keep *)
     always_ff @(posedge clk) begin
         enable_q <= enable;
         write_q <= enable & write;
@@ -33,6 +36,7 @@ module ldpcd_llr_buffer (
         assign bit_mask[8*n+7:8*n] = {8{byte_mask_q[n]}};
     end
 
+    (* keep *)
     always_ff @(posedge clk) begin
         read_data <= macro_data;
     end

@@ -120,6 +120,58 @@ foreach macro $macros {
         }
     }
 }
+
+# OWN INPUT REGISTERS
+# A register shared by two wrappers sits on one leaf only, so every register
+# that drives a macro input, through buffers, must belong to its own wrapper.
+proc input_register {pin} {
+    while {1} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 0} {
+            return ""
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+            set pin [get_pins -of_objects $cell -filter "direction==input"]
+            continue
+        }
+        if {[llength [get_pins -quiet -of_objects $cell -filter "name==CLK"]] == 1} {
+            return [get_full_name $cell]
+        }
+        return ""
+    }
+}
+set shared 0
+set traced 0
+foreach macro $macros {
+    regexp {^(.*)[./]u_macro$} $macro -> wrapper
+    foreach pin [get_pins -of_objects [get_cells $macro] -filter "direction==input"] {
+        if {[string match *CLK [get_full_name $pin]]} {
+            continue
+        }
+        set register [input_register $pin]
+        if {$register eq ""} {
+            continue
+        }
+        incr traced
+        if {![string match $wrapper.* $register]} {
+            incr shared
+            if {$shared <= 10} {
+                lappend failures "[get_full_name $pin] is driven by $register, outside its wrapper"
+            }
+        }
+    }
+}
+lappend lines "macro inputs driven by registers: $traced, by a register outside the wrapper: $shared"
+if {$traced == 0} {
+    lappend failures "no macro input traced to a register"
+}
+
 if {[llength $macros] != 8} {
     lappend failures "found [llength $macros] SRAM macros, expected 8"
 }
