@@ -1,142 +1,161 @@
+# ECO on the routed database, in rounds. Round 1 reads 5_2_route.odb and its
+# parasitics, later rounds read 5_3_eco.odb and theirs; each writes 5_3_eco.odb
+# and 5_3_eco.spef. Drivers too weak for their routed wires are strengthened,
+# setup and hold are repaired with the margins of the sign-off corners, and
+# only the nets of new, moved or resized cells are routed again. The Makefile
+# runs two rounds; the second changes nothing when the first left no miss.
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] route_common.tcl]
 
+set round 1
+if {[info exists ::env(ECO_ROUND)]} {
+    set round $::env(ECO_ROUND)
+}
 set ::clock_tree_built 1
-read_stage 5_2_route.odb
-read_spef $build_dir/5_2_route.spef
+if {$round == 1} {
+    read_stage 5_2_route.odb
+    read_spef $build_dir/5_2_route.spef
+} else {
+    read_stage 5_3_eco.odb
+    read_spef $build_dir/5_3_eco.spef
+}
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-set diode sg13g2_antennanp
-set rcx_rules $platform_dir/rcx_patterns.rules
 set drc_report $report_dir/5_3_eco_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 
-proc timing_summary {file} {
-    set summary [open $file w]
-    foreach scene {slow fast} {
-        puts $summary [format "%-4s  setup %7.3f ns  tns %8.3f ns  hold %7.3f ns" $scene \
-            [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
-            [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-            [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
-    }
-    puts $summary [format "electrical  slew %d  capacitance %d" [sta::max_slew_violation_count] \
-        [sta::max_capacitance_violation_count]]
-    close $summary
-    puts [read [open $file]]
-}
+# LIMITS WITH MARGIN
+# Sign-off times the slow corner with about 12% more wire capacitance than this
+# extraction. Standard cells have a Liberty slew limit of 2.5 ns at the slow
+# corner, checked here at 2.0 ns. The SRAM inputs have 0.595 ns at the slow
+# corner and 0.476 ns at the typical one, which the flow does not load; the
+# typical slew is about 0.6 times the slow one, and the slow corner binds. They
+# are checked here at 0.45 ns.
+set ::cell_slew_limit 2.0
+set ::macro_slew_limit 0.45
+set_max_transition $::cell_slew_limit [current_design]
 
-proc slew_violators {} {
+# Nets with a pin over the limits above.
+proc slew_violator_nets {} {
+    set nets {}
     with_output_to_variable text {
-        report_check_types -max_slew -max_capacitance -violators
+        report_check_types -max_slew -violators
     }
-    set pins {}
     foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+            set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+            if {[llength $net] == 1} {
+                lappend nets [get_full_name $net]
+            }
         }
     }
-    return [lsort -unique $pins]
-}
-
-timing_summary $report_dir/5_3_eco_timing_before.rpt
-
-set block [ord::get_db_block]
-set placed [dict create]
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-global_route -start_incremental
-
-# WEAK DRIVERS
-# repair_design times the nets it creates without wires and leaves some routed
-# nets whose driver is too weak for the wire it already has. Each driver over
-# the limit on the extracted wires is swapped, first, for the next stronger
-# size of its own function.
-# The Liberty limit at the slow corner is 2.5 ns; 2.0 ns here covers the
-# extra wire capacitance of the sign-off corner.
-set_max_transition 2.0 [current_design]
-set upsized 0
-foreach pin_name [slew_violators] {
-    set pin [get_pins -quiet $pin_name]
-    if {[llength $pin] == 0} {
-        continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] == 0} {
-        continue
-    }
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-        set inst [get_cells -of_objects $driver]
-        set cell [get_property $inst ref_name]
-        if {![regexp {^(sg13g2_\w+)_(\d+)$} $cell -> function size]} {
+    set macro_inputs [get_pins -quiet -of_objects [get_cells -quiet *.u_macro] -filter "direction==input"]
+    foreach pin $macro_inputs {
+        if {[string match *CLK [get_full_name $pin]]} {
             continue
         }
-        foreach stronger {2 4 8 16} {
-            if {$stronger <= $size || [llength [get_lib_cells -quiet */${function}_$stronger]] == 0} {
-                continue
-            }
-            replace_cell [get_full_name $inst] ${function}_$stronger
-            incr upsized
-            break
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 1 && [get_property $pin slew_max] > $::macro_slew_limit} {
+            lappend nets [get_full_name $net]
         }
     }
+    return [lsort -unique $nets]
 }
-puts "eco: $upsized drivers upsized"
 
-# REPAIR
-# Sign-off times the slow corner with 12% more wire capacitance than this
-# extraction, so setup and slew are repaired with that much margin.
+# Each net's driver is swapped for the next stronger size of its own function.
+# Where there is none, a buffer is put at the driver's output to drive the wire.
+proc strengthen_drivers {round} {
+    set upsized 0
+    set buffered 0
+    foreach net_name [slew_violator_nets] {
+        set net [get_nets $net_name]
+        if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+            puts "eco: $net_name is a clock net, left to the tree"
+            continue
+        }
+        set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $drivers] != 1} {
+            puts "eco: $net_name has [llength $drivers] driver pins, left alone"
+            continue
+        }
+        set inst [get_cells -of_objects $drivers]
+        set cell [get_property $inst ref_name]
+        if {![regexp {^(sg13g2_\w+)_(\d+)$} $cell -> function size]} {
+            puts "eco: $net_name is driven by $cell, left alone"
+            continue
+        }
+        set stronger_cell ""
+        foreach stronger {2 4 8 16} {
+            if {$stronger > $size && [llength [get_lib_cells -quiet */${function}_$stronger]] > 0
+                && "${function}_$stronger" ni $::dont_use_cells} {
+                set stronger_cell ${function}_$stronger
+                break
+            }
+        }
+        if {$stronger_cell ne ""} {
+            puts "eco: $net_name driver [get_full_name $inst] $cell to $stronger_cell"
+            replace_cell [get_full_name $inst] $stronger_cell
+            incr upsized
+        } else {
+            puts "eco: $net_name driver [get_full_name $inst] $cell buffered"
+            insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 \
+                -buffer_name eco${round}_slew_buffer -net_name eco${round}_slew_net
+            incr buffered
+        }
+    }
+    puts "eco: round $round, $upsized drivers upsized, $buffered buffers inserted"
+    return [list $upsized $buffered]
+}
+
+timing_summary $report_dir/5_3_eco_timing_before_$round.rpt
+
+# A round that finds no net over the limits and no negative slack changes nothing.
+set nets_over [llength [slew_violator_nets]]
+set worst [tcl::mathfunc::min {*}[lmap {scene check} {slow max fast max slow min fast min} {
+    sta::worst_slack_scene $scene $check}]]
+set summary_file $report_dir/5_3_eco_drc_count.rpt
+if {$round > 1 && $nets_over == 0 && $worst >= 0} {
+    set summary [open $summary_file a]
+    puts $summary "round $round: not needed, no net over the limits and no negative slack"
+    close $summary
+    timing_summary $report_dir/5_3_eco_timing.rpt
+    exit
+}
+
+# DRIVERS AND REPAIR
+# repair_design times the nets it creates without wires and leaves some routed
+# nets whose driver is too weak for the wire it already has. Setup and slew are
+# then repaired with the margin of the sign-off corner.
+set placed [placement_snapshot]
+global_route -start_incremental
+set strengthened [strengthen_drivers $round]
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
-
-
 detailed_placement
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr changed
-        }
-    }
-}
-puts "eco: $changed nets to route again"
+set changed [unroute_changed $placed]
+puts "eco: round $round, $changed nets to route again"
 global_route -end_incremental
 detailed_route {*}$route_args
 
 # ANTENNAS
-set rounds 0
-while {[check_antennas -report_file $report_dir/5_3_antennas.rpt] > 0 && $rounds < 3} {
-    repair_antennas $diode -iterations 1 -ratio_margin 20
-    check_placement
-    global_connect
-    detailed_route {*}$route_args
-    incr rounds
-}
-set antennas [check_antennas -report_file $report_dir/5_3_antennas.rpt]
+lassign [repair_routed_antennas $report_dir/5_3_antennas.rpt $route_args] antennas rounds
 set violations [drt::detailed_route_num_drvs]
 global_connect
+
+# The database is written ahead of extraction, which drops the router's
+# patches.
 write_stage 5_3_eco.odb
 
-set summary [open $report_dir/5_3_eco_drc_count.rpt w]
-puts $summary "router violations $violations"
-puts $summary "antenna violations $antennas (after $rounds repair rounds)"
-puts $summary "drivers upsized $upsized, nets routed again $changed"
+# TIMING AFTER THE ROUND
+extract_and_time $build_dir/5_3_eco.spef
+set_max_transition $::cell_slew_limit [current_design]
+set left [llength [slew_violator_nets]]
+set summary [open $summary_file [expr {$round == 1 ? "w" : "a"}]]
+puts $summary "round $round: $nets_over nets over the limits before, $left after; drivers upsized [lindex $strengthened 0], buffers inserted [lindex $strengthened 1]; $changed nets routed again"
+puts $summary "round $round: router violations $violations, antenna violations $antennas (after $rounds repair rounds)"
 close $summary
-
-# TIMING AFTER THE ECO
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/5_3_eco.spef
-read_spef $build_dir/5_3_eco.spef
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 timing_summary $report_dir/5_3_eco_timing.rpt
 
 if {$violations > 0 || $antennas > 0} {

@@ -10,22 +10,7 @@ if {$step ni {global detail repair}} {
     error "route: unknown step $step"
 }
 
-set diode sg13g2_antennanp
-set rcx_rules $platform_dir/rcx_patterns.rules
-
-proc timing_summary {file} {
-    set summary [open $file w]
-    foreach scene {slow fast} {
-        puts $summary [format "%-4s  setup %7.3f ns  tns %8.3f ns  hold %7.3f ns" $scene \
-            [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
-            [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-            [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
-    }
-    puts $summary [format "electrical  slew %d  capacitance %d" [sta::max_slew_violation_count] \
-        [sta::max_capacitance_violation_count]]
-    close $summary
-    puts [read [open $file]]
-}
+source [file join [file dirname [info script]] route_common.tcl]
 
 proc timing_reports {prefix} {
     global report_dir
@@ -157,11 +142,7 @@ if {$step eq "detail"} {
         exit
     }
 
-    set block [ord::get_db_block]
-    set placed [dict create]
-    foreach inst [$block getInsts] {
-        dict set placed [$inst getName] [$inst getLocation]
-    }
+    set placed [placement_snapshot]
     global_route -start_incremental
     # Sign-off reads the slow corner with 11% more wire resistance than this
     # extraction, hence the setup margin.
@@ -169,36 +150,14 @@ if {$step eq "detail"} {
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
     repair_timing -hold -hold_margin 0.05 -verbose
     detailed_placement
-    set changed 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr changed
-            }
-        }
-    }
+    set changed [unroute_changed $placed]
     puts "route: $changed nets to route again"
     global_route -end_incremental
     detailed_route {*}$route_args
 }
 
 # ANTENNAS
-# New diodes reroute their nets, which can break other antennas.
-set rounds 0
-while {[check_antennas -report_file $report_dir/5_2_antennas.rpt] > 0 && $rounds < 3} {
-    repair_antennas $diode -iterations 1 -ratio_margin 20
-    check_placement
-    global_connect
-    detailed_route {*}$route_args
-    incr rounds
-}
-set antennas [check_antennas -report_file $report_dir/5_2_antennas.rpt]
+lassign [repair_routed_antennas $report_dir/5_2_antennas.rpt $route_args] antennas rounds
 set violations [drt::detailed_route_num_drvs]
 global_connect
 
@@ -213,12 +172,7 @@ close $summary
 puts "route: $violations router violations, $antennas antenna violations"
 
 # TIMING AFTER ROUTING
-# Extracted values reach the timer only through a SPEF that is read back.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/5_2_route.spef
-read_spef $build_dir/5_2_route.spef
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+extract_and_time $build_dir/5_2_route.spef
 if {$step eq "detail"} {
     timing_summary $report_dir/5_2_route_timing_unrepaired.rpt
 } else {
