@@ -151,12 +151,12 @@ $(FLOW_BUILD)/reports/%_clock.rpt: $(FLOW_BUILD)/%.odb scripts/clock_report.tcl
 
 # ROUTING
 $(FLOW_BUILD)/5_1_grt.odb: export ROUTE_STEP = global
-$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/reports/4_cts_clock.rpt flow/route.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/reports/4_cts_clock.rpt flow/route.tcl flow/route_common.tcl $(FLOW_SETUP)
 	$(call flow_stage,flow/route.tcl,5_1_grt)
 	@cat $(FLOW_BUILD)/reports/5_1_congestion.rpt $(FLOW_BUILD)/reports/5_1_grt_timing.rpt
 
 # Timing is repaired again on the extracted parasitics of the first route.
-$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl flow/route_common.tcl $(FLOW_SETUP)
 	@mkdir -p $(FLOW_LOGS)
 	@echo "flow: flow/route.tcl, detail and repair"
 	@ROUTE_STEP=detail $(FLOW_OPENROAD) flow/route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1 \
@@ -168,10 +168,16 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl $(FLOW_SET
 	@cat $(FLOW_BUILD)/reports/5_2_route_drc_count.rpt $(FLOW_BUILD)/reports/5_2_route_timing.rpt
 
 # ECO
-# Drivers too weak for their routed wires are sized up, and setup is repaired
-# with the margin of the sign-off corner's wire capacitance.
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl $(FLOW_SETUP)
-	$(call flow_stage,flow/eco.tcl,5_3_eco)
+# Drivers too weak for their routed wires are sized up or buffered, and setup
+# is repaired with the margin of the sign-off corner's wire capacitance. The
+# second round works on the first round's extraction.
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/route_common.tcl $(FLOW_SETUP)
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: flow/eco.tcl, two rounds"
+	@for round in 1 2; do \
+		ECO_ROUND=$$round $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/5_3_eco_$$round.log 2>&1 \
+			|| { tail -n 30 $(FLOW_LOGS)/5_3_eco_$$round.log; rm -f $@; exit 1; }; \
+	done
 	@cat $(FLOW_BUILD)/reports/5_3_eco_drc_count.rpt $(FLOW_BUILD)/reports/5_3_eco_timing.rpt
 
 # FINAL LAYOUT
@@ -193,3 +199,71 @@ $(FLOW_BUILD)/reports/scan_shift.rpt: $(FLOW_BUILD)/6_final.gds scripts/scan_shi
 		--work $(FLOW_BUILD)/scan_shift --report $@ > $(FLOW_LOGS)/scan_shift.log 2>&1 \
 		|| { tail -n 30 $(FLOW_LOGS)/scan_shift.log; rm -f $@; exit 1; }
 	@cat $@
+
+# ==============================================================================
+# HAND-OFF VIEWS
+# GDS, abstract, Liberty and SPEF at three corners, netlist, SDC of each mode
+# and pin order, all from the final database. Each corner runs in its own
+# session, so the corners can be built in parallel.
+# ==============================================================================
+
+.PHONY: views check-models check-pair
+
+VIEWS_DIR := $(FLOW_BUILD)/views
+VIEWS_CORNERS := slow typ fast
+VIEWS_OPENROAD := FLOW_HOME=$(FLOW_HOME) $(FLOW_OPENROAD)
+VIEWS_SLOW := $(VIEWS_DIR)/ldpcd_slow.lib $(VIEWS_DIR)/ldpcd_slow.spef $(VIEWS_DIR)/ldpcd.lef \
+	$(VIEWS_DIR)/ldpcd.v $(VIEWS_DIR)/ldpcd_func.sdc $(VIEWS_DIR)/ldpcd_shift.sdc
+VIEWS_TYP := $(VIEWS_DIR)/ldpcd_typ.lib $(VIEWS_DIR)/ldpcd_typ.spef
+VIEWS_FAST := $(VIEWS_DIR)/ldpcd_fast.lib $(VIEWS_DIR)/ldpcd_fast.spef
+VIEWS := $(VIEWS_DIR)/ldpcd.gds $(VIEWS_SLOW) $(VIEWS_TYP) $(VIEWS_FAST) $(VIEWS_DIR)/ldpcd_pins.csv
+# The finish stage writes 6_final.odb and then the GDS, the target of its rule.
+VIEWS_FINAL := $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb
+VIEWS_DEPS := $(VIEWS_FINAL) flow/views.tcl $(FLOW_SDC)
+
+views: $(VIEWS)
+
+# Runs flow/views.tcl for one corner; a failed run removes the corner's views.
+define views_corner
+	@mkdir -p $(FLOW_LOGS)
+	@echo "views: $(1) corner"
+	@VIEW_CORNER=$(1) $(VIEWS_OPENROAD) flow/views.tcl > $(FLOW_LOGS)/views_$(1).log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/views_$(1).log; rm -f $(2); exit 1; }
+endef
+
+$(VIEWS_DIR)/ldpcd.gds: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# The slow session also writes the abstract, the netlist and the SDC of each
+# mode.
+$(VIEWS_SLOW) &: $(VIEWS_DEPS) scripts/lef_notch.py
+	$(call views_corner,slow,$(VIEWS_SLOW))
+
+$(VIEWS_TYP) &: $(VIEWS_DEPS)
+	$(call views_corner,typ,$(VIEWS_TYP))
+
+$(VIEWS_FAST) &: $(VIEWS_DEPS)
+	$(call views_corner,fast,$(VIEWS_FAST))
+
+$(VIEWS_DIR)/ldpcd_pins.csv: $(VIEWS_FINAL) scripts/pin_order.tcl
+	$(call flow_stage,scripts/pin_order.tcl,views_pins)
+
+# CHECKS ON THE VIEWS
+# check-models compares every arc of each corner's Liberty with the block's
+# own timing, check-pair times two abutted instances from the slow and the
+# fast model. Every corner runs, and the target fails if one of them fails.
+check-models: $(VIEWS)
+	@failed=0; for corner in $(VIEWS_CORNERS); do \
+		VIEW_CORNER=$$corner $(VIEWS_OPENROAD) scripts/check_models.tcl > $(FLOW_LOGS)/check_models_$$corner.log 2>&1 \
+			|| { failed=1; grep -E '^(check_models: FAIL|Error)' $(FLOW_LOGS)/check_models_$$corner.log | head -n 20; }; \
+		grep -E "^check_models: $$corner[ ,]" $(FLOW_LOGS)/check_models_$$corner.log; \
+	done; exit $$failed
+
+check-pair: $(VIEWS)
+	@failed=0; for corner in slow fast; do \
+		VIEW_CORNER=$$corner $(VIEWS_OPENROAD) scripts/abutted_pair.tcl > $(FLOW_LOGS)/abutted_pair_$$corner.log 2>&1 \
+			|| { failed=1; grep -E '^(abutted_pair: FAIL|Error)' $(FLOW_LOGS)/abutted_pair_$$corner.log | head -n 20; }; \
+		sed -n '/^group/,/^resets/p' $(FLOW_BUILD)/reports/abutted_pair_$$corner.rpt 2>/dev/null; \
+		grep -E "^abutted_pair: $$corner " $(FLOW_LOGS)/abutted_pair_$$corner.log; \
+	done; exit $$failed

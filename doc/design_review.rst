@@ -88,8 +88,10 @@ covers it.
      - Each macro's clock pin and its own DOUT and write registers on one
        leaf branch, within 0.15 ns.
      - ``scripts/clock_report.tcl`` after the tree and on the final database
-       (worst spread 0.118 ns in r04); synthesis still shares some input
-       registers between two macros, which the script does not see (open)
+       (worst spread 0.118 ns in r04). The wrapper pin registers carry a keep
+       attribute, because flat synthesis otherwise shares them between
+       wrappers, and the script traces every SRAM input back to its register
+       and fails on one outside the wrapper
    * - P1
      - Frames of different configurations overlap in the loader; "frame
        start" could mean the first LLR beat or the window's first step.

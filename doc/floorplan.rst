@@ -27,7 +27,8 @@ The notch is a quarter of the die width by a third of its height. We keep it
 clear by rows cut out of it and by a hard placement blockage and a routing
 obstruction on every routing and cut layer over the notch and its 10 um
 margin. The power grid respects the obstruction, so no strap or via enters
-it. The LEF abstract will describe the notch as an obstruction later.
+it. The LEF abstract leaves the notch free of obstructions and gives the
+notched outline on the OVERLAP layer.
 
 Macro rows
 ----------

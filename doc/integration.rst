@@ -59,6 +59,64 @@ Power
 Hand-off views
 --------------
 
-The GDS, a LEF abstract, Liberty at the slow, typical and fast corners, the
-final netlist, SPEF, the SDC by mode and the pin order are built by the
-Makefile. The views are not built yet at this stage of the work.
+``make views`` builds the views from the final database (``6_final.odb``)
+into ``views/`` of the build folder (``build/ldpcd/views`` by default). Each
+corner is written by its own OpenROAD session (``flow/views.tcl``), which
+loads only that corner's Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ldpcd.gds
+     - layout, a copy of 6_final.gds
+   * - ldpcd.lef
+     - abstract, cell ``ldpcd``
+   * - ldpcd_slow.lib, ldpcd_typ.lib, ldpcd_fast.lib
+     - timing models, libraries ``ldpcd_slow``, ``ldpcd_typ`` and ``ldpcd_fast``
+   * - ldpcd.v
+     - final netlist without fill cells
+   * - ldpcd_slow.spef, ldpcd_typ.spef, ldpcd_fast.spef
+     - extracted parasitics
+   * - ldpcd_func.sdc, ldpcd_shift.sdc
+     - the block's constraints as read in each mode
+   * - ldpcd_pins.csv
+     - signal pins sorted by side (south, east, north, west) and offset
+
+The abstract obstructs every routing layer up to TopMetal1 over the block
+but not over the notch, and it gives the notched outline as a polygon on the
+OVERLAP layer (``scripts/lef_notch.py``). TopMetal2 is not obstructed. The
+supply pins are the TopMetal1 straps.
+
+The models are written by write_timing_model from the func constraints
+without drivers and loads. The tool leaves out the block's derates, so the
+setup and hold values are replaced by the block's derated margins. The
+clock-to-output tables are nominal, and the chip must derate them by the
+block's 5%, as ``constraints/ldpcd.sdc`` does for its own cells. The chip
+must time the instances with propagated clocks, because with ideal clocks
+the timer shifts every arc by the model's clock tree paths, which the arcs
+already contain. A model has one clock-to-output arc per output, from the
+longest path. An output whose shortest path is much shorter is therefore
+optimistic for hold at the chip (llr_ready in particular).
+
+The pin offsets count from the block's south-west corner to the pin centre,
+along x on the south and north edges and along y on the west and east edges.
+The platform's extraction rules hold one process corner, so the three SPEF
+files carry the same values.
+
+Two checks run on the views:
+
+* ``make check-models`` (``scripts/check_models.tcl``, one session per
+  corner) compares every setup, hold, clock tree and clock-to-output arc with
+  the block's own paths at that corner, with the block's SPEF, and fails if
+  an arc differs by more than 5%. Outputs are compared at 10 and 50 fF, late
+  and early. The table is written to ``reports/check_models_<corner>.rpt``.
+* ``make check-pair`` (``scripts/abutted_pair.tcl``) links two abutted
+  instances (``tests/abutted_pair/ldpcd_pair.v``) against the abstract and
+  the slow and then the fast model. The west ring output drives the east
+  ring input, and the other ports go to the top with the budgets of
+  ``signoff/ldpcd.limits.toml``. It reports setup and hold slack on the ring between the instances
+  and on each port group, and fails on a negative slack or a group without a
+  path. The budgets are moved by the mean of the model's clock tree paths,
+  because they count from the clock at the port registers.

@@ -30,6 +30,11 @@ step clock_tree env CLOCK_REPORT_STAGE=6_final LDPCD_BUILD=build/ldpcd NUM_CORES
 step scan_shift test -s build/ldpcd/reports/scan_shift.rpt
 step reset_x env BUILD_DIR=build/signoff_own/reset_x tests/reset_x/run.sh
 
+# HAND-OFF VIEWS
+step views make views NUM_CORES=8
+step models make check-models NUM_CORES=8
+step abutted_pair make check-pair NUM_CORES=8
+
 # SIGN-OFF
 step signoff signoff run signoff/ldpcd.toml -j 12
 tail -n 3 build/signoff_own/signoff.log

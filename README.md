@@ -47,7 +47,11 @@ clock report passes; this is open as well.
 
 The RTL was frozen at the commit that registered the LLR port ("Register the
 LLR port ahead of the loader"). After it, an RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. Changes since the freeze:
+
+| change | reason |
+|---|---|
+| keep attribute on the SRAM wrappers' pin and DOUT registers | design review finding R9: flat synthesis had merged 156 SRAM inputs' registers across wrappers, which the clock report's register trace shows |
 
 ## Layout of the repository
 
@@ -83,4 +87,6 @@ the placed database. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds the block to GDS and runs the whole sign-off and the
 project's own checks (scan shift through every chain, four-state reset,
-clock tree figures, floorplan). It takes hours and runs outside CI.
+clock tree figures and each SRAM's own input registers, floorplan, the
+hand-off views with the comparison of their Liberty arcs against the block's
+own timing, and two abutted instances timed from the views). It takes hours and runs outside CI.
