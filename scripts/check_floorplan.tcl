@@ -78,7 +78,8 @@ set notch [list [expr {0.75 * $die_x1}] $die_y0 $die_x1 [expr {$die_y1 / 3.0}]]
 set keepout [list [expr {[lindex $notch 0] - $core_margin}] $die_y0 $die_x1 [expr {[lindex $notch 3] + $core_margin}]]
 
 # UTILIZATION
-# Standard cells and macros against the core without the notch and its margin
+# Standard cells and macros against the core without the notch and its margin.
+# Filler cells of the final database are not counted.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -88,6 +89,8 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
+    } elseif {[$master isFiller]} {
+        continue
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
@@ -429,7 +432,8 @@ check [expr {[llength $settings] == 0}] "flow scripts route signals up to $top_s
 
 # SCAN CHAINS
 # A chain runs from scan_in[i] through SCD and Q pins to scan_out[i]. Buffers
-# from port buffering and repair are passed through.
+# from port buffering and repair, and hold repair's delay cells, are passed
+# through.
 proc chain_loads {net} {
     set scan_inputs {}
     set ports {}
@@ -446,7 +450,7 @@ proc chain_loads {net} {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 lappend scan_inputs $iterm
-            } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm X] getNet]
                 if {$output ne "NULL"} {
                     lappend pending $output
