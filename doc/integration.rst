@@ -102,8 +102,10 @@ optimistic for hold at the chip (llr_ready in particular).
 
 The pin offsets count from the block's south-west corner to the pin centre,
 along x on the south and north edges and along y on the west and east edges.
-The platform's extraction rules hold one process corner, so the three SPEF
-files carry the same values.
+The platform's extraction rules hold one process corner. The three SPEF
+files carry the same values with a capacitance unit of 1.12 pF at the slow
+corner, 1 pF at the typical one and 0.88 pF at the fast one, as the block's
+own sign-off times them.
 
 Two checks run on the views:
 

@@ -14,10 +14,10 @@ if {[info exists ::env(ECO_ROUND)]} {
 set ::clock_tree_built 1
 if {$round == 1} {
     read_stage 5_2_route.odb
-    read_spef $build_dir/5_2_route.spef
+    read_corner_parasitics $build_dir/5_2_route.spef
 } else {
     read_stage 5_3_eco.odb
-    read_spef $build_dir/5_3_eco.spef
+    read_corner_parasitics $build_dir/5_3_eco.spef
 }
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -26,12 +26,11 @@ set drc_report $report_dir/5_3_eco_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 
 # LIMITS WITH MARGIN
-# Sign-off times the slow corner with about 12% more wire capacitance than this
-# extraction. Standard cells have a Liberty slew limit of 2.5 ns at the slow
-# corner, checked here at 2.0 ns. The SRAM inputs have 0.595 ns at the slow
-# corner and 0.476 ns at the typical one, which the flow does not load; the
-# typical slew is about 0.6 times the slow one, and the slow corner binds. They
-# are checked here at 0.45 ns.
+# Standard cells have a Liberty slew limit of 2.5 ns at the slow corner,
+# checked here at 2.0 ns. The SRAM inputs have 0.595 ns at the slow corner and
+# 0.476 ns at the typical one, which the flow does not load. The typical slew
+# is about 0.6 times the slow one, so the slow corner binds. They are checked
+# here at 0.45 ns.
 set ::cell_slew_limit 2.0
 set ::macro_slew_limit 0.45
 set_max_transition $::cell_slew_limit [current_design]
@@ -125,13 +124,13 @@ if {$round > 1 && $nets_over == 0 && $worst >= 0} {
 
 # DRIVERS AND REPAIR
 # repair_design times the nets it creates without wires and leaves some routed
-# nets whose driver is too weak for the wire it already has. Setup and slew are
-# then repaired with the margin of the sign-off corner.
+# nets whose driver is too weak for the wire it already has. New nets are timed
+# without wires until the next round, hence the setup margin.
 set placed [placement_snapshot]
 global_route -start_incremental
 set strengthened [strengthen_drivers $round]
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 set changed [unroute_changed $placed]

@@ -130,7 +130,7 @@ if {$step eq "detail"} {
     # Both are repaired on the extracted parasitics, and only the nets of new
     # or moved cells are routed again. New nets are timed without wires until
     # the next extraction, so the Makefile runs this step twice.
-    read_spef $build_dir/5_2_route.spef
+    read_corner_parasitics $build_dir/5_2_route.spef
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
     set worst [tcl::mathfunc::min {*}[lmap {scene check} {slow max fast max slow min fast min} {
@@ -144,8 +144,8 @@ if {$step eq "detail"} {
 
     set placed [placement_snapshot]
     global_route -start_incremental
-    # Sign-off reads the slow corner with 11% more wire resistance than this
-    # extraction, hence the setup margin.
+    # New nets are timed without wires until the next extraction, hence the
+    # setup margin.
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
     repair_timing -hold -hold_margin 0.05 -verbose

@@ -68,6 +68,30 @@ proc repair_routed_antennas {report route_args} {
     return [list [check_antennas -report_file $report] $rounds]
 }
 
+# CORNER PARASITICS
+# The sign-off corners take the same extraction with the wire capacitance 12%
+# higher at the slow corner and 12% lower at the fast one, by the SPEF's
+# capacitance unit. The flow reads its extraction the same way, because the
+# nominal values left setup 0.39 ns better than sign-off on long nets.
+set corner_capacitance {slow 1.12 fast 0.88}
+
+proc read_corner_parasitics {spef} {
+    global corner_capacitance
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    foreach {corner scale} $corner_capacitance {
+        if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled_text] != 1} {
+            error "read_corner_parasitics: no capacitance unit of 1 PF in $spef"
+        }
+        set scaled [file rootname $spef]_$corner.spef
+        set file [open $scaled w]
+        puts -nonewline $file $scaled_text
+        close $file
+        read_spef -corner $corner $scaled
+    }
+}
+
 # Extracted values reach the timer only through a SPEF that is read back. The
 # SDC takes its port reference from the clock arrivals when it is read, so it
 # is read again once parasitics are annotated.
@@ -75,7 +99,7 @@ proc extract_and_time {spef} {
     global rcx_rules sdc_file
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $spef
-    read_spef $spef
+    read_corner_parasitics $spef
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
 }

@@ -26,10 +26,21 @@ foreach sram $srams {
 read_db $build_dir/6_final.odb
 
 # PARASITICS
-# The platform's rules hold a single process corner, so the three SPEF files
-# carry the same values.
+# The platform's rules hold a single process corner. The corners differ by the
+# wire capacitance, 12% above nominal at slow and 12% below at fast, which the
+# SPEF carries in its capacitance unit as sign-off does.
+set capacitance_unit [dict get {slow 1.12 typ 1 fast 0.88} $corner]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/ldpcd_$corner.spef
+write_spef $work_dir/ldpcd_nominal_$corner.spef
+set spef_in [open $work_dir/ldpcd_nominal_$corner.spef]
+set spef_text [read $spef_in]
+close $spef_in
+if {[regsub -line {^\*C_UNIT 1 PF$} $spef_text "*C_UNIT $capacitance_unit PF" spef_text] != 1} {
+    error "views: no capacitance unit of 1 PF in the extracted SPEF"
+}
+set spef_out [open $view_dir/ldpcd_$corner.spef w]
+puts -nonewline $spef_out $spef_text
+close $spef_out
 read_spef $view_dir/ldpcd_$corner.spef
 
 # MODEL CONSTRAINTS

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] .. flow route_common.tcl]
 
 set stage 4_cts
 if {[info exists ::env(CLOCK_REPORT_STAGE)]} {
@@ -31,8 +32,8 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build_dir/${stage}_clock.spef
-    read_spef $build_dir/${stage}_clock.spef
-    file delete $build_dir/${stage}_clock.spef
+    read_corner_parasitics $build_dir/${stage}_clock.spef
+    file delete {*}[glob $build_dir/${stage}_clock*.spef]
 } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
 } else {
