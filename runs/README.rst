@@ -66,3 +66,21 @@ block (``place.png``, ``route.png``); ``r04/`` holds report excerpts.
      - 20 (TopMetal1 off grid)
      - 508,789 (sign-off)
      - ECO stage on r04's routed database; slack passes
+   * - r06
+     - make signoff, commit aab3da0
+     - +0.200 (sign-off)
+     - 0.00 (sign-off)
+     - -0.071 (sign-off)
+     - 0
+     - 0
+     - 508,874 (sign-off)
+     - first whole make signoff; grid fix clean, hold miss after the old ECO
+   * - r07
+     - make signoff, commit 1a1c6e8
+     - -0.030 (sign-off)
+     - -0.042 (sign-off)
+     - +0.039 (sign-off)
+     - 0
+     - 0
+     - 525,539 (sign-off)
+     - own SRAM registers, two-round ECO, views; flow read nominal wire capacitance
