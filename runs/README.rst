@@ -5,8 +5,9 @@ One row per run of the flow that decided something. Slack is the worst at
 the slow corner (setup) and at the fast corner (hold), in ns, from the flow's
 own reports at the stage reached; sign-off figures are marked as such. Area
 is the standard-cell area in um2 without fill. A run record (``rNN_*.rst``)
-gives the cause and the fix. The pictures show r04's placed and routed
-block (``place.png``, ``route.png``); ``r04/`` holds report excerpts.
+gives the cause and the fix. ``place.png`` shows r04's placed block and
+``route.png`` r08's routed block; ``r04/`` and ``r08/`` hold report
+excerpts.
 
 .. list-table::
    :header-rows: 1
@@ -84,3 +85,12 @@ block (``place.png``, ``route.png``); ``r04/`` holds report excerpts.
      - 0
      - 525,539 (sign-off)
      - own SRAM registers, two-round ECO, views; flow read nominal wire capacitance
+   * - r08
+     - make signoff, commit fb0a768
+     - +0.219 (sign-off)
+     - 0.00 (sign-off)
+     - +0.050 (sign-off)
+     - 0
+     - 0
+     - 525,973 (sign-off)
+     - flow reads the sign-off corners' wire capacitance; only record failed

@@ -12,36 +12,36 @@ strap pins.
 
 ## Status
 
-The design is **not signed off**. The whole flow runs from RTL to GDS, and
-the last sign-off run (r05, after the ECO stage) passed every check but
-`electrical` and `drc`; those and the starting utilization are listed with
-their figures in `signoff/pending`. The table gives each target against the
-measured figure and the run that gave it; the runs are in `runs/README.rst`.
+The design is **not signed off**. The last `make signoff`, from a clean
+checkout (run r08), passed every check of the sign-off command but `record`,
+whose figures were renewed from that run afterwards, and every project check
+but the comparison of the Liberty views with the block's own timing. That
+miss and the starting utilization are listed with their figures in
+`signoff/pending`. The table gives each target against the measured figure
+and the run that gave it; the runs are in `runs/README.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles per iteration | <= 528 | 524 | r05, signoff bench `workload` |
-| cycles per decided position | <= 2,150 | 2,121 | r05, signoff bench `workload` |
-| setup, slow corner, 5% OCV, both modes | >= 0 at 7.142 ns | +0.286 ns (r04: -0.179 ns on one endpoint) | r05, signoff `slack` |
-| hold, every corner | >= 0 | +0.019 ns (r04: +0.040 ns) | r05, signoff `slack` |
-| core clock insertion delay, slow | <= 2.7 ns | 2.43 ns (own script, macros counted) | r04, `scripts/clock_report.tcl` |
-| core clock skew, macros counted | <= 0.6 ns | 0.50 ns | r04, `scripts/clock_report.tcl` |
-| SRAM clock pin to its own registers | <= 0.15 ns | 0.118 ns worst | r04, `scripts/clock_report.tcl` |
-| starting utilization | 53% of the notched core | **47.5% (open)** | r02, r04 |
-| IR drop, supply at the TopMetal2 crossings | <= 3% per rail | 0.10% (1.18 mV at 67 mW) | r04, signoff `ir` |
-| slew, capacitance, fanout | Liberty limits | **14 slow-corner slew pins over (open)** | r05, signoff `electrical` |
-| DRC | clean | **20 TopMetal1 ends off grid (open, fixed in the floorplan script, not rerun)** | r05, signoff `drc` |
-| LVS | clean | passes | r05, signoff `lvs` |
-| bench, coverage, mutants, gate simulation, equivalence | pass | pass; lines 100%, branches 99.8% | r05 |
-| scan shift through every chain | pass | 9 chains, no mismatch | r04, `scripts/scan_shift` |
+| cycles per iteration | <= 528 | 524 | r08, signoff bench `workload` |
+| cycles per decided position | <= 2,150 | 2,121 | r08, signoff bench `workload` |
+| setup, slow corner, 5% OCV, both modes | >= 0 at 7.142 ns | +0.219 ns | r08, signoff `slack` |
+| hold, every corner | >= 0 | +0.050 ns | r08, signoff `slack` |
+| core clock insertion delay, slow | <= 2.7 ns | 2.443 ns (own script, macros counted) | r08, `scripts/clock_report.tcl` |
+| core clock skew, macros counted | <= 0.6 ns | 0.355 ns | r08, `scripts/clock_report.tcl` |
+| SRAM clock pin to its own registers | <= 0.15 ns | 0.051 ns worst; every SRAM input from its own wrapper | r08, `scripts/clock_report.tcl` |
+| starting utilization | 53% of the notched core | **47.9% (open)** | r08, `scripts/check_floorplan.tcl` |
+| IR drop, supply at the TopMetal2 crossings | <= 3% per rail | 0.13% (1.56 mV at 69.5 mW) | r08, signoff `ir` |
+| slew, capacitance, fanout | Liberty limits | pass | r08, signoff `electrical` |
+| DRC, LVS, antennas | clean | pass | r08, signoff `drc`, `lvs`, `antenna` |
+| bench, coverage, mutants, gate simulation, equivalence | pass | pass; lines 100%, branches 99.8%, mutants 100% and 95% | r08 |
+| scan shift through every chain | pass | 9 chains, no mismatch | r08, `scripts/scan_shift` |
+| Liberty port arcs against the block | within 5% | **llr_ready 91%, dec_last 14% on the early clock-to-output (open)** | r08, `scripts/check_models.tcl` |
+| two abutted instances from the models | ring and I/O budgets met | pass; ring setup +31.9 ns, worst hold +0.089 ns | r08, `scripts/abutted_pair.tcl` |
 
-The figures of r04 and r05 were made with the commits named in their run
-records; the floorplan grid fix came after them. Synthesis gives 20,027
-cells (18,707 logic cells), against the plan's estimate of 30,000: the phi
-tables and the exclusive sums map smaller than planned, and nothing was added
-to reach a size. Flat synthesis shares 43 SRAM input registers between two
-macros, which breaks the intent of design review finding R9 although the
-clock report passes; this is open as well.
+Run r08 was made with commit fb0a768; the commits after it change records
+and documents only. Synthesis gives 19,965 cells (18,650 logic cells),
+against the plan's estimate of 30,000: the phi tables and the exclusive sums
+map smaller than planned, and nothing was added to reach a size.
 
 ## RTL freeze
 
@@ -89,4 +89,7 @@ the placed database. It ends with a line `N passed, N failed`.
 project's own checks (scan shift through every chain, four-state reset,
 clock tree figures and each SRAM's own input registers, floorplan, the
 hand-off views with the comparison of their Liberty arcs against the block's
-own timing, and two abutted instances timed from the views). It takes hours and runs outside CI.
+own timing, and two abutted instances timed from the views). It takes
+hours and runs outside CI. `make views` alone builds the hand-off views
+(GDS, LEF, Liberty and SPEF at three corners, netlist, SDC by mode, pin
+order) from the final database; the integration notes describe them.
