@@ -48,6 +48,10 @@ The verdict was::
 
 ``runs/signoff.csv`` was renewed afterwards from this run's database by
 ``signoff run --only placement,power,routing,slack,constrained --record``.
+A whole ``signoff run`` on the same database, with commit c5354b5 and
+``-D build`` pointing at it, then gave::
+
+    SIGNOFF PASS ldpcd: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Other figures of the run: DRC and LVS clean, drop 0.13 % (1.56 mV) at
 69.5 mW, core clock insertion 2.443 ns and skew 0.355 ns with the macros

@@ -15,7 +15,9 @@ strap pins.
 The design is **not signed off**. The last `make signoff`, from a clean
 checkout (run r08), passed every check of the sign-off command but `record`,
 whose figures were renewed from that run afterwards, and every project check
-but the comparison of the Liberty views with the block's own timing. That
+but the comparison of the Liberty views with the block's own timing. A whole
+`signoff run` on r08's database after the renewal (commit c5354b5) gave
+`SIGNOFF PASS ldpcd: 30 passed`; no `make signoff` has given it yet. That
 miss and the starting utilization are listed with their figures in
 `signoff/pending`. The table gives each target against the measured figure
 and the run that gave it; the runs are in `runs/README.rst`.
