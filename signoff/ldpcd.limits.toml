@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 60000
+cells = 40000
 
 [limits]
 ir_drop_pct = 3
@@ -94,3 +94,11 @@ max = 528
 [[goal]]
 figure = "bench_cycles_per_position"
 max = 2150
+
+# OUTLINE
+# 53% starting utilization of the notched core, with the placed cells and the
+# eight macros of the frozen RTL, gives a bounding box of about 2.59 mm2 in
+# any aspect ratio that holds the macro rows.
+[[goal]]
+figure = "die_area_um2"
+max = 2600000
