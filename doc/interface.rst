@@ -164,10 +164,12 @@ beat of position 0 with llr_first high and every other beat with llr_first
 low. An LLR is 6-bit two's complement with 2 fraction bits; positive favours
 bit 0.
 
-* llr_ready comes from registers only and never depends on llr_valid,
+* llr_ready is driven straight from a flop and never depends on llr_valid,
   llr_first or llr_data in the same cycle. Every beat enters a port register
-  first, so the block may take one beat more than its buffer has room for and
-  hold it there.
+  first. A beat that arrives while the port register is still held goes into
+  a skid register, and llr_ready is low from the next cycle until the skid
+  register is empty again. The port therefore runs at full rate, and the
+  block may take two beats more than its buffer has room for and hold them.
 * llr_ready is low while the core is in reset and in the first cycles after
   it (the reset synchronizer adds two cycles).
 * After a core reset, and wherever a frame must begin, beats without
@@ -178,9 +180,10 @@ bit 0.
 * It takes at most one beat every second cycle; while the variable phase reads
   the buffer of the beat's column, at most one every fourth cycle.
 * An early llr_first (fewer than L positions received) cuts the frame: the
-  beat is taken into the port register and held there, with llr_ready low,
-  while the cut frame is completed with zero LLRs, and then becomes the first
-  beat of the new frame. The cut frame is still
+  beat is taken into the port register and held there, with llr_ready low
+  once the skid register holds the beat after it (if one is offered), while
+  the cut frame is completed with zero LLRs, and then becomes the first beat
+  of the new frame. The cut frame is still
   decoded and delivered, and the cut count in STATUS rises.
 
 Decoded output

@@ -26,21 +26,41 @@ module ldpcd_decision_buffer (
     assign beat_taken = full && dec_ready;
 
     // FILL AND DRAIN CONTROL
+    // dec_last is a register of its own, loaded with the next value of its equation
+    // full && last_position && beat == 15, so the port is driven straight from a flop.
+    logic       full_next;
+    logic       last_position_next;
+    logic [3:0] beat_next;
+    logic       fill_done;
+
+    assign fill_done = decision_write && decision_group == 6'd63;
+
+    always_comb begin
+        full_next = full;
+        last_position_next = last_position;
+        beat_next = beat;
+        if (fill_done) begin
+            full_next = 1'b1;
+            last_position_next = decision_last;
+        end else if (beat_taken && beat == 4'd15) begin
+            full_next = 1'b0;
+        end
+        if (beat_taken) begin
+            beat_next = beat + 4'd1;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             full <= 1'b0;
             last_position <= 1'b0;
             beat <= '0;
+            dec_last <= 1'b0;
         end else begin
-            if (decision_write && decision_group == 6'd63) begin
-                full <= 1'b1;
-                last_position <= decision_last;
-            end else if (beat_taken && beat == 4'd15) begin
-                full <= 1'b0;
-            end
-            if (beat_taken) begin
-                beat <= beat + 4'd1;
-            end
+            full <= full_next;
+            last_position <= last_position_next;
+            beat <= beat_next;
+            dec_last <= full_next && last_position_next && beat_next == 4'd15;
         end
     end
 
@@ -74,6 +94,5 @@ module ldpcd_decision_buffer (
     assign decision_empty = !full;
     assign dec_valid = full;
     assign dec_data = lanes[0][15:0];
-    assign dec_last = full && last_position && beat == 4'd15;
 
 endmodule

@@ -41,27 +41,56 @@ module ldpcd_llr_loader (
     logic [2:0] slot;          // its buffer slot, also the slot of the held beat
     logic       filled;        // the cut has zero-filled a position
 
-    // PORT REGISTER
-    // Beats enter a register first, so llr_ready depends on no input of the same cycle.
+    // PORT REGISTER AND SKID REGISTER
+    // llr_ready is a register output. A beat that arrives while the port register is still
+    // held goes into the skid register, and llr_ready falls in the next cycle, so the port
+    // runs at full rate and takes at most two beats that the loader has not yet taken.
+    // llr_ready is high exactly while the skid register is empty, except that it is reset
+    // low: no beat is accepted while the core is in reset, and it rises at the first edge
+    // after the reset, when the loader leaves IDLE.
+    logic        ready_q;
     logic        port_valid;
     logic        port_first;
     logic [23:0] port_data;
     logic        port_taken;
+    logic        skid_valid;
+    logic        skid_first;
+    logic [23:0] skid_data;
+    logic        port_fire;    // a beat crosses the port in this cycle
+    logic        port_free;    // the port register is empty at the next edge unless refilled
+    logic        port_load;
+    logic        skid_load;
+    logic        skid_next;
 
-    assign llr_ready = (state != IDLE) && (!port_valid || port_taken);
+    assign llr_ready = ready_q;
+    assign port_fire = llr_valid && ready_q;
+    assign port_free = !port_valid || port_taken;
+    assign port_load = port_free && (skid_valid || port_fire);
+    assign skid_load = port_fire && !port_free;
+    assign skid_next = !port_free && (skid_valid || port_fire);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            ready_q <= 1'b0;
             port_valid <= 1'b0;
-        end else if (llr_ready) begin
-            port_valid <= llr_valid;
+            skid_valid <= 1'b0;
+        end else begin
+            if (port_free) begin
+                port_valid <= skid_valid || port_fire;
+            end
+            skid_valid <= skid_next;
+            ready_q <= !skid_next;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (llr_ready) begin
-            port_first <= llr_first;
-            port_data <= llr_data;
+        if (port_load) begin
+            port_first <= skid_valid ? skid_first : llr_first;
+            port_data <= skid_valid ? skid_data : llr_data;
+        end
+        if (skid_load) begin
+            skid_first <= llr_first;
+            skid_data <= llr_data;
         end
     end
 
