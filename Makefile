@@ -4,7 +4,7 @@
 
 SIGNOFF_CONFIG := signoff/ldpcd.toml
 
-.PHONY: ci test tables cases signoff signoff-function signoff-early
+.PHONY: ci test tables cases signoff signoff-function signoff-early proofs
 
 # The README's test command, run by CI.
 ci:
@@ -24,6 +24,10 @@ tables:
 
 cases:
 	python3 model/make_cases.py
+
+# Reset mutant proofs in Yosys, outside CI. About 25 s.
+proofs:
+	tests/proofs/run.sh
 
 # Full rebuild to GDS, the sign-off command and the project's own checks. Hours.
 signoff:
@@ -48,7 +52,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_ORFS := $(FLOW_BUILD)/orfs
 FLOW_RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_SDC := constraints/ldpcd.sdc
-FLOW_SETUP := flow/setup.tcl $(FLOW_SDC)
+FLOW_SETUP := flow/setup.tcl $(FLOW_SDC) $(LDPCD_SDC)
 
 # LDPCD_RTL may name a stand-in netlist source instead of rtl/.
 FLOW_ORFS_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -63,7 +67,28 @@ define flow_stage
 	@$(FLOW_OPENROAD) $(1) > $(FLOW_LOGS)/$(2).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: synth floorplan scan pdn global-place place ci-place check-floorplan flow-clean
+# STAMPS
+# Each stage depends on a stamp holding the hashes of its inputs and the
+# settings below, so content rather than dates decides a rebuild. The stamp
+# rule runs on every call but replaces the stamp only when the content
+# differs, and make reads the stamp's date after the rule. Its lines carry "+"
+# so that -n and -q give a real run's answer. A parse-time $(shell) would
+# write stamps on every call, make test included, and cannot stop on a
+# missing input.
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_SETTINGS = NUM_CORES=$(NUM_CORES) LDPCD_RTL=$(LDPCD_RTL) LDPCD_SDC=$(LDPCD_SDC) \
+	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) ABC_AREA=$(ABC_AREA) SYNTH_HIERARCHICAL=$(SYNTH_HIERARCHICAL)
+FLOW_STAMP_NAMES = $(patsubst INPUTS_%,%,$(filter INPUTS_%,$(.VARIABLES)))
+stamp_content = { printf '%s\n' '$(strip $(FLOW_SETTINGS))'; sha256sum $(INPUTS_$(1)); }
+
+$(FLOW_STAMPS)/%.sha: FORCE
+	+@$(if $(INPUTS_$*),,$(error no inputs listed for stamp $*))mkdir -p $(@D) && $(call stamp_content,$*) > $@.new \
+		&& { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; } || { rm -f $@.new; exit 1; }
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: synth floorplan scan pdn global-place place ci-place check-floorplan flow-stamps flow-clean
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -73,7 +98,8 @@ global-place: $(FLOW_BUILD)/3_1_place_gp.odb
 place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/reports/place.png
 
 # SYNTHESIS
-$(FLOW_BUILD)/1_synth.v: $(FLOW_RTL) $(LDPCD_RTL) flow/config.mk $(FLOW_SDC)
+INPUTS_1_synth := $(FLOW_RTL) $(LDPCD_RTL) flow/config.mk $(FLOW_SDC)
+$(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/1_synth.sha
 	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
 	@echo "flow: synthesis"
 	@$(FLOW_ORFS_MAKE) clean_synth > /dev/null
@@ -82,23 +108,29 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_RTL) $(LDPCD_RTL) flow/config.mk $(FLOW_SDC)
 	cp $(FLOW_ORFS)/reports/ihp-sg13g2/ldpcd/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
 
 # FLOORPLAN, SCAN AND POWER GRID
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SETUP)
+INPUTS_2_floorplan := flow/floorplan.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(FLOW_STAMPS)/2_floorplan.sha
 	$(call flow_stage,flow/floorplan.tcl,2_floorplan)
 
-$(FLOW_BUILD)/2_1_scan.odb: $(FLOW_BUILD)/2_floorplan.odb flow/scan.tcl $(FLOW_SETUP)
+INPUTS_2_1_scan := flow/scan.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/2_1_scan.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_STAMPS)/2_1_scan.sha
 	$(call flow_stage,flow/scan.tcl,2_1_scan)
 
-$(FLOW_BUILD)/2_2_pdn.odb: $(FLOW_BUILD)/2_1_scan.odb flow/pdn.tcl $(FLOW_SETUP)
+INPUTS_2_2_pdn := flow/pdn.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/2_2_pdn.odb: $(FLOW_BUILD)/2_1_scan.odb $(FLOW_STAMPS)/2_2_pdn.sha
 	$(call flow_stage,flow/pdn.tcl,2_2_pdn)
 
 # PLACEMENT
-$(FLOW_BUILD)/3_1_place_gp.odb: $(FLOW_BUILD)/2_2_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_SETUP)
+INPUTS_3_1_place_gp := flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/3_1_place_gp.odb: $(FLOW_BUILD)/2_2_pdn.odb $(FLOW_STAMPS)/3_1_place_gp.sha
 	$(call flow_stage,flow/global_place.tcl,3_1_place_gp)
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_1_place_gp.odb flow/detail_place.tcl $(FLOW_SETUP)
+INPUTS_3_place := flow/detail_place.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_1_place_gp.odb $(FLOW_STAMPS)/3_place.sha
 	$(call flow_stage,flow/detail_place.tcl,3_place)
 
-$(FLOW_BUILD)/reports/place.png: $(FLOW_BUILD)/3_place.odb flow/image.tcl
+INPUTS_place_image := flow/image.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/reports/place.png: $(FLOW_BUILD)/3_place.odb $(FLOW_STAMPS)/place_image.sha
 	@echo "flow: layout image"
 	@rm -f $@
 	@LDPCD_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/image.tcl \
@@ -120,6 +152,17 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 	@$(FLOW_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/reports/check_floorplan.txt 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|SKIP)|check_floorplan' $(FLOW_BUILD)/reports/check_floorplan.txt; exit $$status
 
+# Seeds the missing stamps of a build made before the stamps existed, dating
+# each like its newest input so that the next run redoes what the date rules
+# would have. It trusts those dates and takes this call's settings, and it
+# must run before any other call on the build, because -n and -q write stamps.
+flow-stamps:
+	@mkdir -p $(FLOW_STAMPS)
+	@$(foreach name,$(FLOW_STAMP_NAMES),test -f $(FLOW_STAMPS)/$(name).sha \
+		|| { $(call stamp_content,$(name)) > $(FLOW_STAMPS)/$(name).sha \
+		&& touch -r $$(ls -t $(INPUTS_$(name)) | head -n 1) $(FLOW_STAMPS)/$(name).sha; } \
+		|| { rm -f $(FLOW_STAMPS)/$(name).sha; exit 1; };)
+
 flow-clean:
 	rm -rf $(FLOW_BUILD)
 
@@ -139,24 +182,28 @@ scan-shift: $(FLOW_BUILD)/reports/scan_shift.rpt
 backend: finish scan-shift
 
 # CLOCK TREE
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow/cts.tcl $(FLOW_SETUP)
+INPUTS_4_cts := flow/cts.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_STAMPS)/4_cts.sha
 	$(call flow_stage,flow/cts.tcl,4_cts)
 
 # A broken clock limit removes the report, so that the next run checks again.
-$(FLOW_BUILD)/reports/%_clock.rpt: $(FLOW_BUILD)/%.odb scripts/clock_report.tcl
+INPUTS_clock_report := scripts/clock_report.tcl flow/route_common.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/reports/%_clock.rpt: $(FLOW_BUILD)/%.odb $(FLOW_STAMPS)/clock_report.sha
 	@echo "flow: clock report $*"
 	@CLOCK_REPORT_STAGE=$* $(FLOW_OPENROAD) scripts/clock_report.tcl > $(FLOW_LOGS)/$*_clock.log 2>&1 \
 		|| { sed -n '/^clock report for/,$$p' $(FLOW_LOGS)/$*_clock.log; rm -f $@; exit 1; }
 	@cat $@
 
 # ROUTING
+INPUTS_5_1_grt := flow/route.tcl flow/route_common.tcl $(FLOW_SETUP)
 $(FLOW_BUILD)/5_1_grt.odb: export ROUTE_STEP = global
-$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/reports/4_cts_clock.rpt flow/route.tcl flow/route_common.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/reports/4_cts_clock.rpt $(FLOW_STAMPS)/5_1_grt.sha
 	$(call flow_stage,flow/route.tcl,5_1_grt)
 	@cat $(FLOW_BUILD)/reports/5_1_congestion.rpt $(FLOW_BUILD)/reports/5_1_grt_timing.rpt
 
 # Timing is repaired again on the extracted parasitics of the first route.
-$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl flow/route_common.tcl $(FLOW_SETUP)
+INPUTS_5_2_route := $(INPUTS_5_1_grt)
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_STAMPS)/5_2_route.sha
 	@mkdir -p $(FLOW_LOGS)
 	@echo "flow: flow/route.tcl, detail and repair"
 	@ROUTE_STEP=detail $(FLOW_OPENROAD) flow/route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1 \
@@ -171,7 +218,8 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl flow/route
 # Drivers too weak for their routed wires are sized up or buffered, and setup
 # is repaired with the margin of the sign-off corner's wire capacitance. The
 # second round works on the first round's extraction.
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/route_common.tcl $(FLOW_SETUP)
+INPUTS_5_3_eco := flow/eco.tcl flow/route_common.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_STAMPS)/5_3_eco.sha
 	@mkdir -p $(FLOW_LOGS)
 	@echo "flow: flow/eco.tcl, two rounds"
 	@for round in 1 2; do \
@@ -183,7 +231,8 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/route_c
 # FINAL LAYOUT
 # The stage draws route.png, which needs a GUI session. Without -exit a GUI
 # session waits forever after an error.
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_3_eco.odb flow/finish.tcl $(FLOW_SETUP)
+INPUTS_6_final := flow/finish.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_STAMPS)/6_final.sha
 	@mkdir -p $(FLOW_LOGS)
 	@echo "flow: flow/finish.tcl"
 	@LDPCD_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
@@ -193,7 +242,8 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_3_eco.odb flow/finish.tcl $(FLOW_SETU
 	@cat $(FLOW_BUILD)/reports/6_final_drc_count.rpt
 
 # SCAN SHIFT
-$(FLOW_BUILD)/reports/scan_shift.rpt: $(FLOW_BUILD)/6_final.gds scripts/scan_shift
+INPUTS_scan_shift := scripts/scan_shift
+$(FLOW_BUILD)/reports/scan_shift.rpt: $(FLOW_BUILD)/6_final.gds $(FLOW_STAMPS)/scan_shift.sha
 	@echo "flow: scan shift"
 	@scripts/scan_shift --netlist $(FLOW_BUILD)/6_final.v --chains $(FLOW_BUILD)/reports/scan_chains.txt \
 		--work $(FLOW_BUILD)/scan_shift --report $@ > $(FLOW_LOGS)/scan_shift.log 2>&1 \
@@ -207,7 +257,7 @@ $(FLOW_BUILD)/reports/scan_shift.rpt: $(FLOW_BUILD)/6_final.gds scripts/scan_shi
 # session, so the corners can be built in parallel.
 # ==============================================================================
 
-.PHONY: views check-models check-pair
+.PHONY: views check-models check-pair check-row
 
 VIEWS_DIR := $(FLOW_BUILD)/views
 VIEWS_CORNERS := slow typ fast
@@ -219,7 +269,9 @@ VIEWS_FAST := $(VIEWS_DIR)/ldpcd_fast.lib $(VIEWS_DIR)/ldpcd_fast.spef
 VIEWS := $(VIEWS_DIR)/ldpcd.gds $(VIEWS_SLOW) $(VIEWS_TYP) $(VIEWS_FAST) $(VIEWS_DIR)/ldpcd_pins.csv
 # The finish stage writes 6_final.odb and then the GDS, the target of its rule.
 VIEWS_FINAL := $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb
-VIEWS_DEPS := $(VIEWS_FINAL) flow/views.tcl $(FLOW_SDC)
+INPUTS_views := flow/views.tcl $(FLOW_SDC)
+INPUTS_views_slow := $(INPUTS_views) scripts/lef_notch.py
+INPUTS_views_pins := scripts/pin_order.tcl
 
 views: $(VIEWS)
 
@@ -237,16 +289,16 @@ $(VIEWS_DIR)/ldpcd.gds: $(FLOW_BUILD)/6_final.gds
 
 # The slow session also writes the abstract, the netlist and the SDC of each
 # mode.
-$(VIEWS_SLOW) &: $(VIEWS_DEPS) scripts/lef_notch.py
+$(VIEWS_SLOW) &: $(VIEWS_FINAL) $(FLOW_STAMPS)/views_slow.sha
 	$(call views_corner,slow,$(VIEWS_SLOW))
 
-$(VIEWS_TYP) &: $(VIEWS_DEPS)
+$(VIEWS_TYP) &: $(VIEWS_FINAL) $(FLOW_STAMPS)/views.sha
 	$(call views_corner,typ,$(VIEWS_TYP))
 
-$(VIEWS_FAST) &: $(VIEWS_DEPS)
+$(VIEWS_FAST) &: $(VIEWS_FINAL) $(FLOW_STAMPS)/views.sha
 	$(call views_corner,fast,$(VIEWS_FAST))
 
-$(VIEWS_DIR)/ldpcd_pins.csv: $(VIEWS_FINAL) scripts/pin_order.tcl
+$(VIEWS_DIR)/ldpcd_pins.csv: $(VIEWS_FINAL) $(FLOW_STAMPS)/views_pins.sha
 	$(call flow_stage,scripts/pin_order.tcl,views_pins)
 
 # CHECKS ON THE VIEWS
@@ -264,6 +316,13 @@ check-pair: $(VIEWS)
 	@failed=0; for corner in slow fast; do \
 		VIEW_CORNER=$$corner $(VIEWS_OPENROAD) scripts/abutted_pair.tcl > $(FLOW_LOGS)/abutted_pair_$$corner.log 2>&1 \
 			|| { failed=1; grep -E '^(abutted_pair: FAIL|Error)' $(FLOW_LOGS)/abutted_pair_$$corner.log | head -n 20; }; \
-		sed -n '/^group/,/^resets/p' $(FLOW_BUILD)/reports/abutted_pair_$$corner.rpt 2>/dev/null; \
+		sed -n '/^derate rule/p;/^group/,/^resets/p' $(FLOW_BUILD)/reports/abutted_pair_$$corner.rpt 2>/dev/null; \
 		grep -E "^abutted_pair: $$corner " $(FLOW_LOGS)/abutted_pair_$$corner.log; \
 	done; exit $$failed
+
+# check-row places four instances from the abstract alone.
+check-row: $(VIEWS_DIR)/ldpcd.lef
+	@mkdir -p $(FLOW_BUILD)/reports
+	@python3 scripts/row_of_four.py $(VIEWS_DIR)/ldpcd.lef > $(FLOW_BUILD)/reports/row_of_four.rpt 2>&1; \
+		status=$$?; grep -E '^(FAIL|row_of_four)' $(FLOW_BUILD)/reports/row_of_four.rpt || tail -n 20 $(FLOW_BUILD)/reports/row_of_four.rpt; \
+		exit $$status

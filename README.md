@@ -54,6 +54,7 @@ report, a review or a failing test. Changes since the freeze:
 | change | reason |
 |---|---|
 | keep attribute on the SRAM wrappers' pin and DOUT registers | design review finding R9: flat synthesis had merged 156 SRAM inputs' registers across wrappers, which the clock report's register trace shows |
+| llr_ready from a flop, with a skid register behind the LLR port register; dec_last from a flop of its own | the model check of run r08: both outputs were combinational from several registers, so the Liberty arcs missed the block's early clock-to-output (llr_ready 5.81 ns in the model against 3.10 ns in the block at the slow corner, dec_last by 14 %) |
 
 ## Layout of the repository
 
@@ -95,3 +96,20 @@ own timing, and two abutted instances timed from the views). It takes
 hours and runs outside CI. `make views` alone builds the hand-off views
 (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC by mode, pin
 order) from the final database; the integration notes describe them.
+
+A flow stage is redone when the content of its inputs changes, not their
+dates. Each stage depends on a stamp in `build/ldpcd/stamps/` with the SHA-256
+of its scripts, constraints, RTL and configuration and the settings that
+change the result (`NUM_CORES`, `LDPCD_RTL`, `LDPCD_SDC`, `FLOW_HOME`,
+`PDK_ROOT`, `ABC_AREA`, `SYNTH_HIERARCHICAL`). A stamp gets a new date only
+when its content changes, and its stage and every later stage are then
+redone. Touching a file rebuilds nothing, and a build folder restored with its
+dates kept (`tar`, `cp -a`) beside a fresh checkout is reused up to the first
+stage whose stamp differs. A call with another `NUM_CORES` redoes the flow
+from synthesis. A build folder without stamps is redone in full, unless
+`make flow-stamps` is run on it first with the build's own settings. That
+dates each new stamp like its newest input, so it trusts the dates once, as
+the date rules did. Note that `make -n` and `make -q` also write the stamps,
+so a dry run after an edit that is later undone still redoes that stage.
+Tool versions, the kit's files and the Makefile's recipes are not in the
+stamps, so we run `make flow-clean` after changing any of them.
