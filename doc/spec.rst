@@ -168,7 +168,7 @@ Check node
 ----------
 
 For a check row with edge messages Q_e (e = the six slots), an absent edge
-enters as phi 0 and sign 0 whatever its word holds. With p_e = P(|Q_e|) and
+enters as phi 0 and sign 0 whatever its word holds. With p_e = P(abs(Q_e)) and
 sign bits g_e, the result on edge e is
 
 * magnitude M(min(2047, sum of p_f over f != e)),
@@ -428,6 +428,159 @@ half-finished handshake survives the reset.
 Modes are ``func`` and ``shift``. The block has full scan, eight core chains
 and one ring chain, and its clock gates (sg13g2_slgcp_1 behind a wrapper) take
 scan_en as their test enable. Scan ports are declared in the RTL.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The constraints set six path exceptions, the same six in both modes. They
+come in three pairs, and each pair replaces the timed paths by a bound of one
+core period (7.142 ns, measured without clock latency) and drops their hold
+or removal checks. The pairs cover the paths from the reset ports
+(``$resets`` is core_rst_n and ring_rst_n), from core_clk to ring_clk, and
+from ring_clk to core_clk. No multicycle path is set.
+
+.. list-table:: Path exceptions and their endpoints
+   :header-rows: 1
+
+   * - no.
+     - SDC command
+     - func
+     - shift
+     - endpoints
+   * - 1
+     - ``set_max_delay 7.142 -ignore_clock_latency -from $resets``
+     - 6
+     - 689
+     - In func, RESET_B of the four reset synchronizer flops and the bypass
+       input (A1) of the two reset synchronizer multiplexers. In shift,
+       RESET_B of every flop with an asynchronous reset, 209 in the core
+       domain and 480 in the ring domain.
+   * - 2
+     - ``set_false_path -hold -from $resets``
+     - 4
+     - 689
+     - The removal checks at the RESET_B pins of exception 1.
+   * - 3
+     - ``set_max_delay 7.142 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]``
+     - 45
+     - 45
+     - D of the three ring-side synchronizer first stages and of the 42
+       status snapshot registers.
+   * - 4
+     - ``set_max_delay 7.142 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]``
+     - 401
+     - 401
+     - D of the three core-side synchronizer first stages, of the 397 shadow
+       bits and of copy_accept.
+   * - 5
+     - ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]``
+     - 45
+     - 45
+     - The endpoints of exception 3.
+   * - 6
+     - ``set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]``
+     - 401
+     - 401
+     - The endpoints of exception 4.
+
+The counts were taken on the routed database of run r08 by
+``scripts/exception_endpoints.tcl``, which prints one line per exception and
+mode and fails when an exception in the constraints matches no endpoint.
+They will shift slightly with a new netlist. A bound counts the endpoints at
+which it sets the required time. A hold false path counts the endpoints whose
+hold or removal check it removes, found with the false paths held back. An
+endpoint under two exceptions counts for each, so the table adds up to 902
+endpoints in func (452 distinct) and 2,270 in shift (1,135 distinct), 3,172 in
+all.
+
+The sign-off figures give 10 exceptions and 3,174 excepted endpoints. We read
+the 10 as the six commands above and the four set_case_analysis commands of
+the mode control, which cover no endpoint. The figure of 3,174 equals our sum
+if exception 2 is also credited with the two multiplexer inputs in func,
+although they carry no hold check.
+
+.. list-table:: Endpoints of the clock domain crossings, all in u_config_crossing
+   :header-rows: 1
+
+   * - direction
+     - registers
+     - endpoints
+     - protected by
+   * - core to ring
+     - first stages of u_copy_request_sync, u_status_acknowledge_sync and
+       u_core_running_sync
+     - 3
+     - two-flop synchronizer
+   * - core to ring
+     - ring_frames_started, ring_positions_decided, ring_frames_cut,
+       ring_shadow_valid, ring_window_busy
+     - 42
+     - status snapshot handshake
+   * - ring to core
+     - first stages of u_copy_acknowledge_sync, u_status_request_sync and
+       u_ring_running_sync
+     - 3
+     - two-flop synchronizer
+   * - ring to core
+     - shadow (shift table, frame length, iterations)
+     - 397
+     - configuration copy handshake
+   * - ring to core
+     - copy_accept, which samples staged_valid
+     - 1
+     - configuration copy handshake
+
+Reset ports (exceptions 1 and 2)
+   In func each reset port reaches only its own reset synchronizer. The reset
+   is asserted asynchronously and released through the synchronizer (see
+   Clocks, resets and modes), so a release close to a clock edge can at worst
+   leave the first stage metastable for one cycle. The second stage keeps its
+   reset value at that edge because its D input is still low. The removal
+   check can therefore be dropped, and the bound keeps the route from each
+   port to its synchronizer within one core period. The multiplexer inputs are the
+   scan bypass, which case analysis switches off (scan_mode low), so the
+   bound ends there on a path that is never live.
+
+   In shift the bypass takes each port to every flop of its domain that has
+   an asynchronous reset. The bound is tighter than the recovery check at the
+   40 ns shift period that it replaces. The removal check can be dropped only
+   if the test program keeps both resets high while the chains shift and
+   changes them only with the clocks stopped. The chain shift test holds both
+   resets high, and nothing checks the second condition.
+
+Synchronizer first stages (exceptions 3 to 6)
+   core_clk and ring_clk are asynchronous. Each domain's reset state and the
+   request and acknowledge of both handshakes cross through a two-flop
+   synchronizer, as described in Frame start and in Clocks, resets and modes.
+   A setup or hold violation at the first stage is metastability, and the
+   first stage has one full period of its clock to settle before the second
+   stage samples it. The bound keeps every crossing within one core period,
+   which the handshake margins below rely on.
+
+Configuration copy (exceptions 4 and 6)
+   The ring domain loads the staging registers and staged_valid at the ring
+   edge that raises the acknowledge (see Frame start). copy_accept samples
+   staged_valid two core edges after the first stage of the acknowledge
+   synchronizer has captured it, and the shadow samples the staging one edge
+   later. Both therefore sample at least two core periods after the ring
+   edge that launched the data, and the bound leaves about one core period
+   of margin, less the difference between the two clock insertion delays.
+   The staging changes only at the next load, which needs a new request, and
+   the core raises one only after it has withdrawn this one and seen the
+   acknowledge fall. Hold is therefore not at risk.
+
+Status snapshot (exceptions 3 and 5)
+   The core loads its status staging from a single registered enable and
+   raises the acknowledge at the same core edge. The snapshot registers
+   capture the staging at the ring edge after the acknowledge has passed its
+   synchronizer, at least two ring periods (80 ns) after the staging changed.
+   The staging is held until the ring has withdrawn its request and asked
+   again. The snapshot registers hold the snapshot fields of FRAMES,
+   POSITIONS and STATUS (see Registers in the Elwha-LDPCD interface notes).
+
+In shift the crossings keep the same endpoints, because the flops' D checks
+do not depend on scan_en. No shift path crosses between the domains, since
+every chain stays within one clock.
 
 Floorplan
 ---------
