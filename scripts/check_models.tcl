@@ -1,8 +1,9 @@
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set build_dir [file normalize $::env(LDPCD_BUILD)]
 set view_dir $build_dir/views
-set work_dir $build_dir/views_work
+set work_dir $build_dir/check_models_work
 set report_dir $build_dir/reports
-file mkdir $report_dir
+file mkdir $work_dir $report_dir
 
 set corner $::env(VIEW_CORNER)
 set liberty $view_dir/ldpcd_$corner.lib
@@ -16,10 +17,18 @@ set loads {0.010 0.050}
 
 set stdcell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+# The routed extraction of the flow's last stage, not the SPEF of the views,
+# so that a wrong view SPEF cannot hide a wrong model.
+set flow_spefs {slow 5_3_eco_slow.spef typ 5_3_eco.spef fast 5_3_eco_fast.spef}
 if {![dict exists $stdcell_corners $corner]} {
     error "check_models: unknown corner $corner"
 }
-foreach file [list $liberty $view_dir/ldpcd_$corner.spef $work_dir/ldpcd_func_models.sdc $build_dir/6_final.odb] {
+set spef $build_dir/[dict get $flow_spefs $corner]
+set sdc $project_dir/constraints/ldpcd.sdc
+if {[info exists ::env(LDPCD_SDC)]} {
+    set sdc $::env(LDPCD_SDC)
+}
+foreach file [list $liberty $spef $sdc $build_dir/6_final.odb] {
     if {![file exists $file]} {
         error "check_models: $file is missing"
     }
@@ -34,21 +43,39 @@ foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
     read_liberty $sram_dir/lib/${sram}_[dict get $sram_corners $corner].lib
 }
 read_db $build_dir/6_final.odb
-read_spef $view_dir/ldpcd_$corner.spef
+read_spef $spef
+
+# The models hold the block as seen from bare pins, so the func constraints
+# are read without their drivers and loads.
+set sdc_in [open $sdc]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set bare_sdc $work_dir/ldpcd_func_bare.sdc
+set sdc_out [open $bare_sdc w]
+set dropped 0
+foreach line [split $sdc_text "\n"] {
+    if {[regexp {^\s*(set_driving_cell|set_load)\s} $line]} {
+        incr dropped
+        continue
+    }
+    puts $sdc_out $line
+}
+close $sdc_out
+if {$dropped == 0} {
+    error "check_models: no set_driving_cell or set_load in $sdc"
+}
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
-read_sdc $work_dir/ldpcd_func_models.sdc
+read_sdc $bare_sdc
 set_propagated_clock [all_clocks]
 
-# DERATES
-# Clock-to-output arcs are nominal in the model and are derated at the top
-# like any cell arc, so they are compared after the SDC's cell derates.
-set sdc_file [open $work_dir/ldpcd_func_models.sdc]
-set sdc_text [read $sdc_file]
-close $sdc_file
+# CHIP DERATES
+# The chip applies the specification's derates to the block's delay arcs as
+# to its own cells, and none to check arcs. The block's SDC carries the same
+# derates, so they are taken from there.
 foreach bound {early late} {
     if {![regexp -line "^set_timing_derate -$bound (\[0-9.\]+) -cell_delay" $sdc_text -> derate($bound)]} {
-        error "check_models: no -$bound -cell_delay derate in the model constraints"
+        error "check_models: no -$bound -cell_delay derate in $sdc"
     }
 }
 
@@ -139,55 +166,73 @@ foreach end $through {
 }
 
 # BLOCK TIMING
-# The same figure as an arc, from the block's own paths: the port is timed at
-# zero delay from its clock, and the worst endpoint sets the value.
-proc block_margin {port clock check transition} {
-    set min_max [expr {$check eq "setup" ? "max" : "min"}]
+# Every figure comes from the worst slack of the block's own paths, with the
+# port at zero delay from its clock and no clock uncertainty, which the chip
+# adds itself. With a capture edge at one period and a launch edge at zero:
+#   setup requirement      = period - worst setup slack from the port
+#   hold requirement       = -worst hold slack from the port
+#   late clock-to-output   = period - worst setup slack to the port
+#   early clock-to-output  = worst hold slack to the port
+# The reset bounds are not referred to a clock, so they are removed here and
+# the resets are timed by their recovery checks, as the model writes them.
+set_clock_uncertainty -setup 0.0 [all_clocks]
+set_clock_uncertainty -hold 0.0 [all_clocks]
+set resets [get_ports {core_rst_n ring_rst_n}]
+unset_path_exceptions -setup -from $resets
+
+foreach arc $constraints {
+    lassign $arc name clock
+    set port [get_ports $name]
     unset_input_delay $port
     set_input_delay 0.0 -clock [get_clocks $clock] $port
+}
+foreach arc $outputs {
+    lassign $arc name clock
+    set port [get_ports $name]
+    unset_output_delay $port
+    set_output_delay 0.0 -clock [get_clocks $clock] $port
+}
+
+proc worst_slack {from to clock min_max what} {
     set worst ""
-    foreach end [find_timing_paths -${transition}_from $port -path_delay $min_max \
-                     -group_path_count 100000 -endpoint_path_count 1] {
-        set target [$end target_clk]
-        if {$target eq "NULL" || [get_name $target] ne $clock} {
-            continue
+    foreach end [find_timing_paths {*}$from {*}$to -path_delay $min_max -group_path_count 1] {
+        if {[$end is_path_delay] || [get_name [$end target_clk]] ne $clock} {
+            error "check_models: $what ends in a path without a plain check against $clock"
         }
-        set data [$end data_arrival_time]
-        set clock_delay [$end target_clk_delay]
-        if {$check eq "setup"} {
-            set value [expr {$data - $clock_delay + [$end margin]}]
-        } else {
-            set value [expr {$clock_delay - $data + [$end margin]}]
-        }
-        if {$worst eq "" || $value > $worst} {
-            set worst $value
+        set slack [$end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
         }
     }
     if {$worst eq ""} {
-        error "check_models: no $check path from [get_full_name $port] ($transition) at $clock"
+        error "check_models: no path for $what"
     }
     return [expr {$worst * 1e9}]
 }
 
-proc block_clock_to_output {port clock transition min_max} {
-    set worst ""
-    foreach end [find_timing_paths -${transition}_to $port -path_delay $min_max \
-                     -group_path_count 100000 -endpoint_path_count 100] {
-        if {[get_name [get_property $end startpoint_clock]] ne $clock} {
-            continue
-        }
-        set value [$end data_arrival_time]
-        if {$worst eq "" || ($min_max eq "max" && $value > $worst) || ($min_max eq "min" && $value < $worst)} {
-            set worst $value
-        }
+proc block_requirement {name clock check transition} {
+    set from [list -${transition}_from [get_ports $name]]
+    set to [list -to [get_clocks $clock]]
+    set what "$check of $name ($transition)"
+    if {$check eq "setup"} {
+        set period [get_property [get_clocks $clock] period]
+        return [expr {$period - [worst_slack $from $to $clock max $what]}]
     }
-    if {$worst eq ""} {
-        error "check_models: no $min_max path from $clock to [get_full_name $port] ($transition)"
-    }
-    return [expr {$worst * 1e9}]
+    return [expr {-[worst_slack $from $to $clock min $what]}]
 }
 
-proc clock_latency {clock bound transition} {
+proc block_clock_to_output {name clock transition bound} {
+    set from [list -from [get_clocks $clock]]
+    set to [list -${transition}_to [get_ports $name]]
+    set what "$bound clock-to-output of $name ($transition)"
+    if {$bound eq "late"} {
+        set period [get_property [get_clocks $clock] period]
+        return [expr {$period - [worst_slack $from $to $clock max $what]}]
+    }
+    return [worst_slack $from $to $clock min $what]
+}
+
+proc block_insertion {clock bound transition} {
     utl::redirectStringBegin
     report_clock_latency -clocks [get_clocks $clock] -digits 5
     set text [utl::redirectStringEnd]
@@ -210,81 +255,62 @@ proc table_value {index values load} {
     return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
-proc compare {model block} {
-    global tolerance floor_ns failures
+set worst_percent 0.0
+set count 0
+set rows {}
+proc compare {port clock arc edge load model block} {
+    global tolerance floor_ns failures worst_percent count rows
     set difference [expr {$model - $block}]
     set percent [expr {abs($block) > 0.0 ? 100.0 * $difference / abs($block) : 0.0}]
     set verdict ok
     if {abs($difference) > $tolerance * abs($block) && abs($difference) > $floor_ns} {
         set verdict FAIL
+        set where [expr {$load eq "-" ? "" : " at $load pF"}]
+        lappend failures [format "%s %s %s%s: model %.4f ns, block %.4f ns" $port $arc $edge $where $model $block]
     }
-    return [list $difference $percent $verdict]
+    lappend rows [format "%-20s %-9s %-10s %-4s %7s %9.4f %9.4f %8.4f %7.2f  %s" \
+                      $port $clock $arc $edge $load $model $block $difference $percent $verdict]
+    set worst_percent [expr {max($worst_percent, abs($percent))}]
+    incr count
 }
 
 # COMPARISON
-set report [open $report_dir/check_models_$corner.rpt w]
-set header [format "%-20s %-9s %-6s %-4s %7s %9s %9s %8s %7s  %s" \
-                port clock arc edge load model block diff "diff %" result]
-puts $report "check_models: $liberty against the block at the $corner corner"
-puts $report "setup and hold as written, clock-to-output late x $derate(late) and early x $derate(early)\n"
-puts $report $header
-set worst_percent 0.0
-set count 0
-
+# Setup and hold values are compared as written. Clock tree and
+# clock-to-output values are nominal and take the chip's derates first.
 foreach arc $insertions {
     lassign $arc clock bound transition value
-    set block [clock_latency $clock $bound $transition]
-    set model [expr {$value * $derate([expr {$bound eq "min" ? "early" : "late"}])}]
-    lassign [compare $model $block] difference percent verdict
-    puts $report [format "%-20s %-9s %-6s %-4s %7s %9.4f %9.4f %8.4f %7.2f  %s" \
-                      $clock $clock "tree $bound" $transition - $model $block $difference $percent $verdict]
-    if {$verdict ne "ok"} {
-        lappend failures "$clock $bound clock tree $transition: model [format %.4f $model] ns, block [format %.4f $block] ns"
-    }
-    set worst_percent [expr {max($worst_percent, abs($percent))}]
-    incr count
+    set factor $derate([expr {$bound eq "min" ? "early" : "late"}])
+    compare $clock $clock "tree $bound" $transition - [expr {$value * $factor}] \
+        [block_insertion $clock $bound $transition]
 }
 
 foreach arc $constraints {
     lassign $arc name clock check transition value
-    set block [block_margin [get_ports $name] $clock $check $transition]
-    lassign [compare $value $block] difference percent verdict
-    puts $report [format "%-20s %-9s %-6s %-4s %7s %9.4f %9.4f %8.4f %7.2f  %s" \
-                      $name $clock $check $transition - $value $block $difference $percent $verdict]
-    if {$verdict ne "ok"} {
-        lappend failures "$name $check $transition: model $value ns, block [format %.4f $block] ns"
-    }
-    set worst_percent [expr {max($worst_percent, abs($percent))}]
-    incr count
+    compare $name $clock $check $transition - $value [block_requirement $name $clock $check $transition]
 }
 
-foreach arc $outputs {
-    lassign $arc name clock
-    unset_output_delay [get_ports $name]
-    set_output_delay 0.0 -clock [get_clocks $clock] [get_ports $name]
-}
 foreach load $loads {
     foreach arc $outputs {
         set_load $load [get_ports [lindex $arc 0]]
     }
     foreach arc $outputs {
         lassign $arc name clock transition index values
-        set port [get_ports $name]
         set nominal [table_value $index $values $load]
-        foreach bound {late early} min_max {max min} {
-            set model [expr {$nominal * $derate($bound)}]
-            set block [block_clock_to_output $port $clock $transition $min_max]
-            lassign [compare $model $block] difference percent verdict
-            puts $report [format "%-20s %-9s %-6s %-4s %7.3f %9.4f %9.4f %8.4f %7.2f  %s" \
-                              $name $clock $bound $transition $load $model $block $difference $percent $verdict]
-            if {$verdict ne "ok"} {
-                lappend failures "$name $bound $transition at $load pF: model [format %.4f $model] ns, block [format %.4f $block] ns"
-            }
-            set worst_percent [expr {max($worst_percent, abs($percent))}]
-            incr count
+        foreach bound {late early} {
+            compare $name $clock $bound $transition [format %.3f $load] [expr {$nominal * $derate($bound)}] \
+                [block_clock_to_output $name $clock $transition $bound]
         }
     }
 }
+
+# REPORT
+set report [open $report_dir/check_models_$corner.rpt w]
+puts $report "check_models: $liberty against the block at the $corner corner"
+puts $report "block: 6_final.odb, [file tail $spef], func constraints without drivers and loads, propagated clocks"
+puts $report "model: setup and hold as written, clock tree and clock-to-output late x $derate(late) and early x $derate(early)\n"
+puts $report [format "%-20s %-9s %-10s %-4s %7s %9s %9s %8s %7s  %s" \
+                  port clock arc edge load model block diff "diff %" result]
+puts $report [join $rows "\n"]
 close $report
 
 set report [open $report_dir/check_models_$corner.rpt]
