@@ -1,11 +1,12 @@
 Elwha-LDPCD floorplan
 =====================
 
-The block is a rectangle of 1,680 x 1,700 um with a notch at the south-east
+The block is a rectangle of 1,680 x 1,540 um with a notch at the south-east
 corner that belongs to the chip. The eight SRAMs stand in four rows of two,
 west and east of a central corridor, with their pin edges facing two routing
 channels. Below the macros lies the south region, which holds the loader, the
-sequencer, the ring registers and the clock and reset entry.
+sequencer, the configuration crossing, the ring registers and the clock and
+reset entry.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -13,22 +14,22 @@ sequencer, the ring registers and the clock and reset entry.
    * - item
      - value (um)
    * - die
-     - 1,680 x 1,700
+     - 1,680 x 1,540 (2,587,200 um2)
    * - core
-     - (10.08, 11.34) to (1669.92, 1689.66), on the site grid
+     - (10.08, 11.34) to (1669.92, 1527.12), on the site grid
    * - notch (nothing drawn)
-     - x >= 1,260 and y <= 566.67
+     - x >= 1,260 and y <= 513.335
    * - notch keep-out (no rows, cells, wires or grid)
-     - x >= 1,250 and y <= 576.67
+     - x >= 1,250 and y <= 523.335
    * - notched core
-     - 2,548,351 um2
+     - 2,300,955 um2
 
-The notch is a quarter of the die width by a third of its height. We keep it
-clear by rows cut out of it and by a hard placement blockage and a routing
-obstruction on every routing and cut layer over the notch and its 10 um
-margin. The power grid respects the obstruction, so no strap or via enters
-it. The LEF abstract leaves the notch free of obstructions and gives the
-notched outline on the OVERLAP layer.
+The notch is a quarter of the die width by a third of its height, rounded up
+onto the 5 nm grid. We keep it clear by rows cut out of it and by a hard
+placement blockage and a routing obstruction on every routing and cut layer
+over the notch and its 10 um margin. The power grid respects the obstruction,
+so no strap or via enters it. The LEF abstract leaves the notch free of
+obstructions and gives the notched outline on the OVERLAP layer.
 
 Macro rows
 ----------
@@ -51,33 +52,33 @@ edge. The rows are placed from north to south.
      - bank (1,0)
      - R0
      - channel 0
-     - 1530.90
+     - 1368.36
    * - 2
      - bank (2,0)
      - LLR buffer 0
      - MX
      - channel 0
-     - 1152.90 / 1171.80
+     - 1035.72 / 1050.84
    * - 3
      - bank (2,1)
      - LLR buffer 1
      - R0
      - channel 1
-     - 982.80 / 1020.60
+     - 865.62 / 899.64
    * - 4
      - bank (0,1)
      - bank (1,1)
      - MX
      - channel 1
-     - 582.12
+     - 525.42
 
 West macros start at x = 30.24, east macros at x = 865.44. The floorplan
 script finds the macros by the wrapper names (``u_bank_kK_jJ``,
 ``u_llr_jJ``, macro ``u_macro`` inside) and places them with odb, so the
 positions follow from the variables at its head.
 
-* Channel 0 is 241.0 um high (west) and 240.3 um (east).
-* Channel 1 is 263.7 um high on the west and 301.5 um on the east, because
+* Channel 0 is 195.7 um high (west) and 198.7 um (east).
+* Channel 1 is 203.2 um high on the west and 237.3 um on the east, because
   the LLR buffers are 18.2 um lower than the banks.
 * Rows 2 and 3 stand back to back with a gap of 33.1 um (west) and 32.4 um
   (east), which is a hard placement blockage.
@@ -97,54 +98,86 @@ The width follows from one bank and one LLR buffer side by side:
 The corridor must be 120 to 200 um. We take W = 1,680 um, which leaves a
 corridor of 132.4 um after the macros are snapped to the 0.48 um site grid.
 
-The height follows from the macro stack on the west side:
+The height follows from the macro stack on the west side, with channels c0
+and c1:
 
-  S = 20 + 4 x 136.97 + 240 + 30 + 260 = 1,097.9 um
+  S = 20 + 4 x 136.97 + c0 + 30 + c1 = 597.9 + c0 + c1
 
 Row 4 must clear the notch keep-out at H/3 + 10. With the core top at H - 10
-this needs H - 10 - S >= H/3 + 10, so H >= 1.5 (S + 20) = 1,676.8 um. Every
-row is snapped down onto the 3.78 um row grid, which adds up to 15 um. With
-H = 1,700 um, row 4 ends at 582.12 um, 5.4 um above the keep-out. The next
-smaller height that fits is 1,693 um and saves 0.2 points of utilization.
+this needs H - 10 - S >= H/3 + 10, so H >= 1.5 (S + 20). Every row is
+snapped down onto the 3.78 um row grid, which takes up to 15 um more.
 
-The first outline (1,700 x 1,740 um) and the resized one differ only in these
-two terms. The channels, the gap, the margins and the halos are unchanged.
+The area sets H. The placed cells of run r08 (456,213 um2) and the macros
+(763,961 um2) fill 53 % of a notched core of 2.30 mm2. At W = 1,680 um the
+notched core is about (W - 20)(H - 21) - 420 (H/3 + 10) um2, which gives
+H = 1,540 um and a die of 2.59 mm2, under the limit of 2.6 mm2. The stack
+may then be at most H/1.5 - 20 = 1,006.7 um, so c0 + c1 <= 408.8 um before
+snapping. With c0 = 195 um and c1 = 200 um row 4 lands 2.1 um above the
+keep-out.
+
+The channels had 240 and 260 um in r08. Its global route used 34.6 % of
+Metal2, 30.6 % of Metal3 and under 11 % of Metal4 and Metal5 with no
+overflow, and its placed cells filled 55 to 60 % of the rows in both
+channels, with the south region west of the notch mostly empty. We take
+about 45 um from channel 0 and 60 um from channel 1, in proportion to their
+heights. Channel 1 keeps the extra 5 um because it also carries the ring
+node and the ring pins.
+
+Placement density
+-----------------
+
+The first pass on this outline (r09a) kept the global placement density of
+0.6. The channels then held less logic, and the placer moved most of the
+bank address unit below row 4 (20,000 um2 of its 27,400 um2, against 4,200
+in r08). 386 nets crossed row 4 against 251 in r08, all through the corridor,
+and global routing was still at 60 extra iterations with overflow on Metal4
+and Metal2 at the corridor mouths when we stopped it. With a density of 0.7
+the channels keep their logic: 235 nets cross row 4, and global routing ends
+with no overflow after 7 extra iterations (r09b).
 
 Utilization
 -----------
 
-Utilization counts standard cells and macros against the notched core. The
-numbers below come from ``reports/place_utilization.rpt`` of ``make place``,
-on the RTL that synthesizes to 19,928 cells.
+Utilization counts standard cells and macros against the notched core, as
+``scripts/check_floorplan.tcl`` measures it on ``3_place.odb``. The target of
+53 % is judged there, within one point.
 
 .. list-table::
    :header-rows: 1
 
    * - outline
+     - run
      - notched core (um2)
      - cells (um2)
      - macros (um2)
      - utilization
    * - first, 1,700 x 1,740
+     - r01
      - 2,636,559
      - 445,330
      - 763,961
      - 45.9 %
-   * - resized, 1,680 x 1,700
+   * - 1,680 x 1,700
+     - r02, r08
      - 2,548,351
-     - 445,695
+     - 456,213
      - 763,961
-     - 47.5 %
+     - 47.9 %
+   * - 2,240 x 1,160, row 4 west of the notch
+     - r03
+     - not recorded
+     - not recorded
+     - 763,961
+     - 52.4 %
+   * - 1,680 x 1,540
+     - r09b
+     - 2,300,955
+     - 460,611
+     - 763,961
+     - 53.2 %
 
-The target is 53 %, and we do not reach it. The RTL maps to 18,600 logic
-cells (19,928 with the 8 macros and 1,324 ABC buffers) against the estimate
-of 30,000, and the outline cannot shrink further without narrower channels:
-the notch grows with the height, so the stack above it sets the smallest
-height. Channels of 180 um and 195 um (three quarters of the present ones)
-would give 53.9 % at 1,680 x 1,500 um. We keep the channels, so the outline
-is the smallest one above the notch, and leave this decision open. The clock
-tree and hold repair usually add 15 to 20 % to the cell area, which should
-bring the routed block to about 51 %.
+The clock tree and hold repair add to the cell area after placement, so the
+routed block is fuller than 53 %.
 
 Pins
 ----
@@ -169,7 +202,7 @@ east), centred on the tracks (0.48 um in x, 0.42 um in y).
      - x = 756.0 to 842.4, over the corridor (733.1 to 865.4)
    * - ring_in_*
      - west
-     - y = 811.86 to 890.40, pitch 4.62, in channel 1
+     - y = 724.92 to 803.46, pitch 4.62, in channel 1
    * - ring_out_*
      - east
      - same y as ring_in_* bit for bit
@@ -278,7 +311,8 @@ OpenROAD scripts, each reading the previous database.
 * The floorplan stage gives every tie load its own tie cell and then removes
   the ABC buffers (the same as REMOVE_ABC_BUFFERS = 1 in an ORFS floorplan).
 * Global placement is timing driven and routability driven at a target
-  density of 0.6. It worked with the scan flops in place.
+  density of 0.7 (see Placement density). It works with the scan flops in
+  place.
 * Port buffers are added after stitching, once the chains own scan_out.
 * Detailed placement runs repair_design and one repair_timing pass first.
 * Runs use 8 threads (NUM_CORES). Repeated runs from the same RTL gave
@@ -348,8 +382,9 @@ placement of the loader, not with the netlist.
 Timing after placement
 ----------------------
 
-Slow corner, ideal clocks, scan flops in place, 5 % derates, 0.2 ns setup
-uncertainty, parasitics estimated from placement.
+These runs were made on the first two outlines, before the LLR port was
+registered. Slow corner, ideal clocks, scan flops in place, 5 % derates,
+0.2 ns setup uncertainty, parasitics estimated from placement.
 
 .. list-table::
    :header-rows: 1
@@ -379,8 +414,10 @@ the same cycle (``ldpcd_llr_loader``: load_ready and seek_ready use
 !llr_first), so the port budgets of 2.5 ns in and 2.5 ns out leave 1.94 ns for
 the path inside the block. It has four levels (input buffer, inv, o21ai,
 nand2) and two wires from the south edge to the loader and back. In the first
-run it took 2.43 ns, 0.75 ns of it in a nand2_1 driving 91 fF. Registering
-llr_ready, or deciding it from the registered beat, would remove the path.
+run it took 2.43 ns, 0.75 ns of it in a nand2_1 driving 91 fF. The LLR port
+register removed that path. llr_ready is now driven straight from a flop,
+with a skid register behind the port register (see the interface notes,
+LLR input), so no input-to-output path is left.
 
 Hold at placement is -0.67 ns at the SRAM data inputs: the macros ask for a
 hold time of 0.92 ns at the slow corner. The repair after the clock tree must

@@ -4,7 +4,7 @@ read_stage 1_synth.v
 
 # OUTLINE
 set die_width 1680.0
-set die_height 1700.0
+set die_height 1540.0
 set core_margin 10.0
 set notch_x [expr {0.75 * $die_width}]
 # A third of the height lies off the 5 nm manufacturing grid, so the notch is
@@ -57,8 +57,8 @@ proc snap_y {y} {
 # Rows from north to south. Each entry: wrapper instance, column, orientation.
 # R0 has the pins on the south edge, MX on the north edge.
 set macro_margin 20.0
-set channel_0 240.0
-set channel_1 260.0
+set channel_0 195.0
+set channel_1 200.0
 set back_gap 30.0
 set halo 10.0
 

@@ -6,7 +6,7 @@ set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.05
 
 # GLOBAL PLACEMENT
-global_placement -density 0.6 -timing_driven -routability_driven
+global_placement -density 0.7 -timing_driven -routability_driven
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -3,15 +3,24 @@ set database $project_dir/build/ldpcd/3_place.odb
 if {[info exists ::env(CHECK_DB)]} {
     set database $::env(CHECK_DB)
 }
+# The utilization target is a starting figure, judged on the placed database.
+# On a later stage (CHECK_STAGE=final) the figure is printed but not judged.
+set stage placement
+if {[info exists ::env(CHECK_STAGE)]} {
+    set stage $::env(CHECK_STAGE)
+}
+if {$stage ni {placement final}} {
+    error "check_floorplan: unknown CHECK_STAGE $stage"
+}
 
 # TARGETS
 set target_utilization 0.53
-set utilization_tolerance 0.02
+set utilization_tolerance 0.01
 set core_margin 10.0
 set macro_margin 20.0
 set corridor_range {120.0 200.0}
-set channel_0 240.0
-set channel_1 260.0
+set channel_0 195.0
+set channel_1 200.0
 set back_gap 30.0
 set top_signal_layer Metal5
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -247,7 +256,11 @@ if {[llength $row_edges] == 4} {
 set utilization_text [format "utilization %.1f%% of the notched core (%.0f um2: cells %.0f, macros %.0f), target %.0f%% +- %.0f" \
     [expr {100 * $utilization}] $notched_core $cell_area $macro_area \
     [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
-check [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] $utilization_text floorplan_utilization
+if {$stage eq "placement"} {
+    check [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] $utilization_text floorplan_utilization
+} else {
+    puts "NOTE  $utilization_text, not judged: the target applies at placement"
+}
 
 # MANUFACTURING GRID
 # Supply straps and pins that stop at a keep-out inherit its coordinates, so

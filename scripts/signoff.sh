@@ -25,7 +25,8 @@ step() {
 step flow make backend NUM_CORES=8
 
 # OWN CHECKS
-step floorplan env CHECK_DB=build/ldpcd/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+step floorplan env CHECK_DB=build/ldpcd/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+step floorplan_final env CHECK_DB=build/ldpcd/6_final.odb CHECK_STAGE=final openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 step clock_tree env CLOCK_REPORT_STAGE=6_final LDPCD_BUILD=build/ldpcd NUM_CORES=8 openroad -no_init -no_splash -exit scripts/clock_report.tcl
 step scan_shift test -s build/ldpcd/reports/scan_shift.rpt
 step reset_x env BUILD_DIR=build/signoff_own/reset_x tests/reset_x/run.sh
@@ -34,6 +35,8 @@ step reset_x env BUILD_DIR=build/signoff_own/reset_x tests/reset_x/run.sh
 step views make views NUM_CORES=8
 step models make check-models NUM_CORES=8
 step abutted_pair make check-pair NUM_CORES=8
+step row_of_four make check-row NUM_CORES=8
+step proofs make proofs
 
 # SIGN-OFF
 step signoff signoff run signoff/ldpcd.toml -j 12
