@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second reading of the plan and the
-requirements added the cases P1 to P5. Each row gives the failing case, its
-severity, the fix that went into the specification, and the test or run that
+requirements added the cases P1 to P5. The LLR port change (llr_ready from a
+flop with a skid register) and the 1,680 x 1,540 um floorplan were reviewed
+later, from the requirements, the specification, the interface notes and the
+floorplan notes alone, which added C1 to C5. Each row gives the failing case,
+its severity, the fix that went into the documents, and the test or run that
 covers it.
 
 .. list-table::
@@ -128,3 +131,57 @@ covers it.
      - The block sends positions 0 .. L-3 only; a frame holds 256(L-2)
        user bits.
      - every bench run compares against the model's beats
+   * - C1
+     - From idle with llr_valid high, beats are taken in cycles 0 and 1 (port
+       and skid register) although the notes said "at most one beat every
+       second cycle" and "llr_ready low while the next position has no free
+       slot"; after an early llr_first the specification held llr_ready low
+       while the interface notes took one more beat.
+     - major
+     - The interface notes state the ready rule exactly (high in cycle n+1
+       when the skid register is empty at the end of cycle n and the core is
+       out of reset), separate the two-beat burst from the loader's
+       sustained rate, and drop "full rate"; the specification's loader
+       section takes at most one beat into the skid register during a cut.
+     - bench runs ``starve`` (gap phase, mid-cycle input toggling),
+       ``dec_stall`` (llr_ready falls at all 128 beat indices of a position),
+       ``core_reset`` (resets with the skid register full, beat in the first
+       cycle after reset) and ``cut``; five broken loader copies each fail
+       at least one of them
+   * - C2
+     - The floorplan check still required channels of 240 and 260 um and the
+       notes gave two utilization tolerances, so the new floorplan either
+       failed CI or the script no longer enforced what the notes said.
+     - major
+     - The check requires 195 and 200 um and judges 53 % within one point on
+       the placed database; the notes list the same limits.
+     - ``make check-floorplan`` on r09b's placed database passes; a flipped
+       SRAM fails it (planted fault ``sram_flipped`` in the sign-off
+       configuration)
+   * - C3
+     - L = 16 and llr_first arrives as beat 70 of position 5: a zero flag
+       per slot can only zero the whole position, while the interface
+       notes suggested the received beats were kept.
+     - minor
+     - Both documents state that the whole position in progress reads as
+       zero and its received beats are discarded, as the model does.
+     - bench run ``cut`` (cut at beat 37 of position 3), bit-exact against
+       the model
+   * - C4
+     - The channel split was called proportional though it was not, the
+       derivation assumed the core top at H - 10 (it is at H - 12.88), and a
+       channel 1 of 203.3 um would snap row 4 into the keep-out.
+     - minor
+     - The derivation uses the core top on the row grid and the snapping,
+       and takes the largest channel sum (395 um) that clears the keep-out;
+       the placement density follows from the channel fill.
+     - floorplan check (row 4 2.1 um above the keep-out); global route after
+       the clock tree and its repair in r09b with no overflow
+   * - C5
+     - The notch shrank with the outline from 420 x 566.7 um to
+       420 x 513.3 um, and nothing says that the chip's symbol-buffer SRAM
+       still fits.
+     - minor
+     - The integration notes give the notch's size and leave the SRAM's fit
+       to the chip team, because its size is not known to the block.
+     - not covered: the SRAM's size is not given in our documents

@@ -109,19 +109,25 @@ snapped down onto the 3.78 um row grid, which takes up to 15 um more.
 
 The area sets H. The placed cells of run r08 (456,213 um2) and the macros
 (763,961 um2) fill 53 % of a notched core of 2.30 mm2. At W = 1,680 um the
-notched core is about (W - 20)(H - 21) - 420 (H/3 + 10) um2, which gives
-H = 1,540 um and a die of 2.59 mm2, under the limit of 2.6 mm2. The stack
-may then be at most H/1.5 - 20 = 1,006.7 um, so c0 + c1 <= 408.8 um before
-snapping. With c0 = 195 um and c1 = 200 um row 4 lands 2.1 um above the
-keep-out.
+notched core is about (W - 20)(H - 24) - 420 (H/3) um2, which gives
+H = 1,540 um and a die of 2.59 mm2, under the limit of 2.6 mm2.
+
+The core top lies on the row grid at 1,527.12 um, 12.88 um below the die
+edge, so the stack may reach down to the keep-out only if
+S <= 1,527.12 - 523.34 = 1,003.8 um, that is c0 + c1 <= 405.9 um before the
+rows are snapped. Each of the four rows is snapped down by up to one row
+(3.78 um). We took the largest sum that lands row 4 above the keep-out after
+snapping, c0 + c1 = 395 um: row 4 ends 2.1 um above it, and a sum of
+400 um would put it 5.5 um inside.
 
 The channels had 240 and 260 um in r08. Its global route used 34.6 % of
 Metal2, 30.6 % of Metal3 and under 11 % of Metal4 and Metal5 with no
 overflow, and its placed cells filled 55 to 60 % of the rows in both
-channels, with the south region west of the notch mostly empty. We take
-about 45 um from channel 0 and 60 um from channel 1, in proportion to their
-heights. Channel 1 keeps the extra 5 um because it also carries the ring
-node and the ring pins.
+channels, with the south region west of the notch mostly empty. Both
+channels lose about 20 % of their rows, which would raise that fill to about
+70 %, so the placement density goes from 0.6 to 0.7 (below). Channel 1 keeps
+5 um more than channel 0, as in r08, because it also carries the ring node
+and the ring pins.
 
 Placement density
 -----------------
@@ -447,14 +453,16 @@ It took 2 minutes 47 seconds with 8 threads.
    * - check
      - limit
    * - utilization of the notched core
-     - 53 % +- 2 points, or below that with row 4 less than two rows
-       (7.56 um) above the notch keep-out
+     - 53 % +- 1 point on the placed database; on a later stage
+       (CHECK_STAGE=final) the figure is printed and not judged
    * - nothing in the notch keep-out
      - cells, rows, pins, grid shapes and signal wires
    * - macro rows
      - names, orientations, pin edges as above
    * - channels, gap, corridor, margins
-     - at least 240, 260, 30 and 20 um, corridor 120 to 200 um
+     - at least 195, 200, 30 and 20 um, corridor 120 to 200 um
+   * - row 4
+     - above the notch keep-out
    * - pin sides
      - as in the port table of the interface notes
    * - LLR pins
@@ -466,11 +474,9 @@ It took 2 minutes 47 seconds with 8 threads.
    * - scan
      - nine chains traced from scan_in to scan_out, once stitched
 
-The second utilization clause accepts an outline that cannot shrink without
-narrower channels. The first outline fails it (row 4 was 29.9 um above the
-keep-out), the resized one passes (5.5 um). On the placed database every
-check passes. The check fails, as it should, on three damaged copies
-(reports ``check_floorplan_*.txt``):
+On the placed database of r09b every check passes, with row 4 2.1 um above
+the keep-out. The check failed, as it should, on three damaged copies of an
+earlier placed database (reports ``check_floorplan_*.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -492,9 +498,13 @@ one without the ring output delays fail ci-place too.
 Open points
 -----------
 
-* Utilization is 47.5 % against 53 % (see above). Reaching 53 % needs
-  channels of about 180 and 195 um.
-* The wire checks have seen only a drawn test wire, not a routed database,
-  and their run time on one is not known.
-* The SRAM hold time and the llr_ready path are left to the RTL and to the
-  repair after the clock tree.
+* The channels were sized from r08's congestion and checked at global route
+  after the clock tree and its repair (r09b), not from a measured channel
+  fill after hold repair. The fill of the channel rows is not reported by the
+  floorplan check.
+* Row 4 clears the keep-out by 2.1 um. A channel sum of 400 um would put it
+  inside.
+* The notch is now 420 x 513.3 um, 53.3 um lower than on the 1,700 um
+  outline. The chip's symbol-buffer SRAM that it must hold is not described
+  in our documents, so its fit is not checked here (see the integration
+  notes).

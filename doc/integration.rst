@@ -29,8 +29,12 @@ Notch
 
 The south-east notch (a quarter of the die width by a third of its height)
 belongs to the chip, which places the demodulator's symbol-buffer SRAM there.
-Nothing of the block is drawn in it on any layer. The LLR input pins sit on
-the south edge in the strip just west of the notch.
+On the 1,680 x 1,540 um outline it spans x >= 1,260 um and y <= 513.335 um
+from the block's south-west corner, 420 x 513.3 um. Nothing of the block is
+drawn in it on any layer, and the block keeps a further 10 um clear around
+it. The LLR input pins sit on the south edge in the strip just west of the
+notch. The size of the chip's SRAM is not known to us, so its fit in the
+notch is for the chip team to confirm.
 
 Clocks and resets
 -----------------

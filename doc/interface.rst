@@ -167,23 +167,30 @@ bit 0.
 * llr_ready is driven straight from a flop and never depends on llr_valid,
   llr_first or llr_data in the same cycle. Every beat enters a port register
   first. A beat that arrives while the port register is still held goes into
-  a skid register, and llr_ready is low from the next cycle until the skid
-  register is empty again. The port therefore runs at full rate, and the
-  block may take two beats more than its buffer has room for and hold them.
+  a skid register. llr_ready is high in cycle n+1 exactly when the skid
+  register is empty at the end of cycle n and the core is out of reset.
+* The port can therefore take two beats back to back even when the loader
+  takes none, and the block may hold two beats beyond the room in its
+  buffer. Registering llr_ready costs no throughput, but the sustained rate
+  is the loader's (below).
 * llr_ready is low while the core is in reset and in the first cycles after
   it (the reset synchronizer adds two cycles).
 * After a core reset, and wherever a frame must begin, beats without
   llr_first are accepted and dropped.
-* The loader runs at most eight positions ahead of the window and holds
-  llr_ready low while the next position has no free slot, or while it waits
-  for the window to start the frame (positions 4 and later of a frame).
-* It takes at most one beat every second cycle; while the variable phase reads
-  the buffer of the beat's column, at most one every fourth cycle.
+* The loader runs at most eight positions ahead of the window. It takes no
+  beat out of the port register while the next position has no free slot,
+  or while it waits for the window to start the frame (positions 4 and later
+  of a frame), so llr_ready falls once the skid register fills.
+* The loader takes at most one beat every second cycle; while the variable
+  phase reads the buffer of the beat's column, at most one every fourth
+  cycle. Only the first two beats of a burst can come faster.
 * An early llr_first (fewer than L positions received) cuts the frame: the
-  beat is taken into the port register and held there, with llr_ready low
-  once the skid register holds the beat after it (if one is offered), while
-  the cut frame is completed with zero LLRs, and then becomes the first beat
-  of the new frame. The cut frame is still
+  beat is taken into the port register and held there while the cut frame
+  is completed with zero LLRs, and then becomes the first beat of the new
+  frame. The beat after it is taken into the skid register if it is offered,
+  and llr_ready then stays low until the new frame starts loading. The
+  position in progress reads as zero in full, so the beats of it already
+  received are discarded. The cut frame is still
   decoded and delivered, and the cut count in STATUS rises.
 
 Decoded output

@@ -362,10 +362,12 @@ and 4+m.
   It loads position 4 and later only after the window has started that frame
   and captured its configuration.
 * A frame cut short: when llr_first arrives before the current frame has all
-  its L positions, the loader holds llr_ready low, completes the frame with
-  zero LLRs (by a zero flag per slot, which the variable phase reads as a zero
-  LLR) for the position in progress and every later one, counts the frame in
-  the status, and then accepts the new frame.
+  its L positions, the loader keeps that beat in the port register, completes
+  the frame with zero LLRs (by a zero flag per slot, which the variable phase
+  reads as a zero LLR) for the whole position in progress and every later
+  one, counts the frame in the status, and then accepts the new frame. The
+  beats of the position in progress that had arrived are discarded. At most
+  one more beat is taken meanwhile, into the skid register.
 
 Frame start
 -----------
@@ -539,7 +541,11 @@ Reset ports (exceptions 1 and 2)
    check can therefore be dropped, and the bound keeps the route from each
    port to its synchronizer within one core period. The multiplexer inputs are the
    scan bypass, which case analysis switches off (scan_mode low), so the
-   bound ends there on a path that is never live.
+   bound ends there on a path that is never live. The testbench asserts in
+   every run, for both domains, that the synchronized reset falls with its
+   port, rises only at a rising edge of its own clock, and rises neither
+   before the second nor after the third edge after the port, with releases
+   placed as close as 1 ps to a clock edge.
 
    In shift the bypass takes each port to every flop of its domain that has
    an asynchronous reset. The bound is tighter than the recovery check at the

@@ -169,6 +169,7 @@ module ldpcd_tb;
 
   // CASE FILES
 
+  localparam int POSITION_BEATS = 128;
   localparam int MAX_FRAMES  = 16;
   localparam int MAX_BEATS   = 16384;
   localparam int MAX_DECODED = 4096;
@@ -373,12 +374,29 @@ module ldpcd_tb;
 
   // The window starts frame F+1 two steps after the last user position of frame F, so with
   // dec_ready high no beat of position 4 or later of frame F+1 may be loaded before the last
-  // output beat of frame F. The port register may hold one more beat. Runs that stall the
-  // output or reset the core clear the bit.
-  localparam int POSITION_BEATS = 128;
-  localparam int PORT_REGISTER_BEATS = 1;
+  // output beat of frame F. The port register and the skid register may hold two more beats.
+  // The bit is cleared while a run stalls the output or resets the core.
+  localparam int PORT_HELD_BEATS = 2;
   bit lookahead_check = 1;
   longint first_beat_taken [$];  // llr_accepted at each llr_first taken
+
+  // LLR port coverage
+  int offered_phase = -1;        // index within its position of the beat on the port, -1 for junk
+  bit ready_before = 0;          // llr_ready in the cycle before
+  int phase_falls [POSITION_BEATS];
+  longint ready_falls = 0;
+  bit accepted_now = 0;          // a beat was taken at the last rising edge
+  bit accepted_first = 0;        // and it had llr_first
+  int valid_low_run = 0;
+  int accept_run = 0;
+  int accept_run_before_gap = 0;
+  int last_gap = 0;              // the gap just ended, cleared once the burst after it breaks
+  int last_gap_run = 0;          // beats taken back to back before that gap
+  bit offered_before = 0;
+  int gap_lengths [10];          // gaps between offered beats by length, 9 for longer ones
+  int burst_gaps = 0;            // one-cycle gaps with two beats taken back to back on each side
+  longint reset_offered_cycles = 0;
+  int first_take_cycle = -1;     // core_up_cycles of the first beat taken after the last reset
 
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
@@ -389,6 +407,14 @@ module ldpcd_tb;
       taken_since_reset = 0;
       dec_held = 0;
       blocked_run = 0;
+      ready_before = 0;
+      accepted_now = 0;
+      valid_low_run = 0;
+      accept_run = 0;
+      last_gap = 0;
+      offered_before = 0;
+      if (llr_valid)
+        reset_offered_cycles++;
       if (llr_ready !== 1'b0)
         fail("llr_ready high during core reset");
       if (dec_valid !== 1'b0)
@@ -413,13 +439,49 @@ module ldpcd_tb;
       if (dec_valid && forbid_output)
         fail("dec_valid before the configuration is valid");
 
+      accepted_now = llr_valid && llr_ready;
+      accepted_first = llr_first;
       if (llr_valid && llr_ready) begin
         if (llr_first)
           first_beat_taken.push_back(llr_accepted);
         llr_accepted++;
-        if (!taken_since_reset)
+        if (!taken_since_reset) begin
           note($sformatf("first LLR beat taken in core cycle %0d after reset release", core_up_cycles));
+          first_take_cycle = core_up_cycles;
+        end
         taken_since_reset = 1;
+      end
+
+      // falls of llr_ready under an offered beat, by the beat's index in its position
+      if (ready_before && !llr_ready) begin
+        ready_falls++;
+        if (llr_valid && offered_phase >= 0)
+          phase_falls[offered_phase]++;
+      end
+      ready_before = llr_ready;
+
+      // gaps in llr_valid and the full-rate bursts around them
+      if (!llr_valid) begin
+        if (valid_low_run == 0)
+          accept_run_before_gap = accept_run;
+        valid_low_run++;
+        accept_run = 0;
+      end else begin
+        if (valid_low_run > 0 && offered_before) begin
+          gap_lengths[valid_low_run > 9 ? 9 : valid_low_run]++;
+          last_gap = valid_low_run;
+          last_gap_run = accept_run_before_gap;
+        end
+        valid_low_run = 0;
+        offered_before = 1;
+        if (llr_ready) begin
+          accept_run++;
+          if (accept_run == 2 && last_gap == 1 && last_gap_run >= 2)
+            burst_gaps++;
+        end else begin
+          accept_run = 0;
+          last_gap = 0;
+        end
       end
       if (llr_valid && !llr_ready) begin
         blocked_run++;
@@ -431,14 +493,50 @@ module ldpcd_tb;
 
       if (dec_valid && dec_ready && dec_last && lookahead_check
           && first_beat_taken.size() > delivery_index + 1
-          && llr_accepted - first_beat_taken[delivery_index + 1] > 4 * POSITION_BEATS + PORT_REGISTER_BEATS)
+          && llr_accepted - first_beat_taken[delivery_index + 1] > 4 * POSITION_BEATS + PORT_HELD_BEATS)
         fail($sformatf("%0d beats of frame %0d taken before the last output beat of frame %0d (at most %0d)",
                        llr_accepted - first_beat_taken[delivery_index + 1], delivery_index + 1, delivery_index,
-                       4 * POSITION_BEATS + PORT_REGISTER_BEATS));
+                       4 * POSITION_BEATS + PORT_HELD_BEATS));
       if (dec_valid && dec_ready)
         check_beat({dec_last, dec_data});
       dec_held = dec_valid && !dec_ready;
       held_beat = {dec_last, dec_data};
+    end
+  end
+
+  // LLR_READY AGAINST SAME-CYCLE INPUTS
+
+  // llr_valid, llr_first and llr_data are flipped one at a time, and all together, an eighth of
+  // a cycle after the falling edge, and restored long before the rising edge. llr_ready must not
+  // move, whatever the state of the block.
+  bit toggle_inputs = 0;
+  longint toggle_checks = 0;
+
+  always @(negedge core_clk) begin
+    logic ready_seen, valid_kept, first_kept;
+    logic [23:0] data_kept;
+    if (toggle_inputs && powered_up) begin
+      #(core_period / 8.0);
+      ready_seen = llr_ready;
+      valid_kept = llr_valid;
+      first_kept = llr_first;
+      data_kept = llr_data;
+      for (int step = 0; step < 5; step++) begin
+        llr_valid = (step == 0 || step == 1) ? ~valid_kept : valid_kept;
+        llr_first = (step == 0 || step == 2) ? ~first_kept : first_kept;
+        llr_data = (step == 0 || step == 3) ? ~data_kept : (step == 4 ? data_kept ^ 24'h5A5A5A : data_kept);
+        #(core_period / 64.0);
+        toggle_checks++;
+        if (llr_ready !== ready_seen)
+          fail($sformatf("llr_ready went from %b to %b when the LLR inputs changed in mid-cycle (step %0d)",
+                         ready_seen, llr_ready, step));
+      end
+      llr_valid = valid_kept;
+      llr_first = first_kept;
+      llr_data = data_kept;
+      #(core_period / 64.0);
+      if (llr_ready !== ready_seen)
+        fail("llr_ready moved when the LLR inputs were restored in mid-cycle");
     end
   end
 
@@ -486,6 +584,143 @@ module ldpcd_tb;
       end
     end
   end
+
+  // RESET SYNCHRONIZERS
+
+  // The constraints drop the removal checks from core_rst_n and ring_rst_n. That holds only if
+  // each synchronized reset falls with its port and rises on the second or third rising edge of
+  // its own clock after the port rose.
+  int core_release_edges = 0;  // rising edges of core_clk since core_rst_n rose, up to 3
+  int ring_release_edges = 0;
+
+  always @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      core_release_edges <= 0;
+    else if (core_release_edges < 3)
+      core_release_edges <= core_release_edges + 1;
+
+  always @(posedge ring_clk or negedge ring_rst_n)
+    if (!ring_rst_n)
+      ring_release_edges <= 0;
+    else if (ring_release_edges < 3)
+      ring_release_edges <= ring_release_edges + 1;
+
+  // Concurrent assertions sample in the preponed region, so the fall is checked on a copy of the
+  // port delayed by 1 ps, after the design has settled.
+  logic core_rst_late, ring_rst_late;
+  assign #0.001 core_rst_late = core_rst_n;
+  assign #0.001 ring_rst_late = ring_rst_n;
+
+  // Both halves of a clock period are the same rounded delay, so the next rising edge is known
+  // exactly at each falling edge.
+  realtime core_edge_at = 0.0;  // last rising edge
+  realtime ring_edge_at = 0.0;
+  realtime core_edge_due = 0.0;  // next rising edge
+  realtime ring_edge_due = 0.0;
+
+  // $realtime loses its fraction in a product in this simulator, so the sum is used instead.
+  always @(negedge core_clk)
+    core_edge_due = $realtime + ($realtime - core_edge_at);
+
+  always @(negedge ring_clk)
+    ring_edge_due = $realtime + ($realtime - ring_edge_at);
+
+  a_core_reset_asserts: assert property (@(negedge core_rst_late) disable iff (!powered_up)
+      !dut.core_reset_n)
+    else fail("synchronized core reset still high after core_rst_n fell");
+  a_core_release_on_edge: assert property (@(posedge dut.core_reset_n) disable iff (!powered_up)
+      $realtime > core_edge_due - 0.0005 && $realtime < core_edge_due + 0.0005)
+    else fail($sformatf("synchronized core reset rose %0.3f ns off the rising edge of core_clk at %0.3f ns",
+                        $realtime - core_edge_due, core_edge_due));
+  a_core_release_not_early: assert property (@(posedge core_clk) disable iff (!powered_up)
+      core_release_edges < 2 |-> !dut.core_reset_n)
+    else fail($sformatf("synchronized core reset high before rising edge %0d of core_clk after core_rst_n rose",
+                        core_release_edges + 1));
+  a_core_release_not_late: assert property (@(posedge core_clk) disable iff (!powered_up)
+      core_release_edges == 3 |-> dut.core_reset_n)
+    else fail("synchronized core reset still low after three rising edges of core_clk since core_rst_n rose");
+
+  a_ring_reset_asserts: assert property (@(negedge ring_rst_late) disable iff (!powered_up)
+      !dut.ring_reset_n)
+    else fail("synchronized ring reset still high after ring_rst_n fell");
+  a_ring_release_on_edge: assert property (@(posedge dut.ring_reset_n) disable iff (!powered_up)
+      $realtime > ring_edge_due - 0.0005 && $realtime < ring_edge_due + 0.0005)
+    else fail($sformatf("synchronized ring reset rose %0.3f ns off the rising edge of ring_clk at %0.3f ns",
+                        $realtime - ring_edge_due, ring_edge_due));
+  a_ring_release_not_early: assert property (@(posedge ring_clk) disable iff (!powered_up)
+      ring_release_edges < 2 |-> !dut.ring_reset_n)
+    else fail($sformatf("synchronized ring reset high before rising edge %0d of ring_clk after ring_rst_n rose",
+                        ring_release_edges + 1));
+  a_ring_release_not_late: assert property (@(posedge ring_clk) disable iff (!powered_up)
+      ring_release_edges == 3 |-> dut.ring_reset_n)
+    else fail("synchronized ring reset still low after three rising edges of ring_clk since ring_rst_n rose");
+
+  // release phase of each port, measured against its own clock
+  localparam real NEAR_EDGE_NS = 0.0105;
+  realtime core_port_rose_at, ring_port_rose_at;
+  bit core_port_rose = 0;
+  bit ring_port_rose = 0;
+  int core_release_phases [3];  // within 10 ps before an edge, within 10 ps after, further away
+  int ring_release_phases [3];
+  int core_sync_releases = 0;
+  int ring_sync_releases = 0;
+
+  always @(posedge core_rst_n)
+    if (powered_up) begin
+      core_port_rose_at = $realtime;
+      core_port_rose = 1;
+    end
+
+  always @(posedge ring_rst_n)
+    if (powered_up) begin
+      ring_port_rose_at = $realtime;
+      ring_port_rose = 1;
+    end
+
+  always @(posedge core_clk) begin
+    if (core_port_rose) begin
+      if ($realtime - core_port_rose_at <= NEAR_EDGE_NS)
+        core_release_phases[0]++;
+      else if (core_port_rose_at - core_edge_at <= NEAR_EDGE_NS)
+        core_release_phases[1]++;
+      else
+        core_release_phases[2]++;
+      core_port_rose = 0;
+    end
+    core_edge_at = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_port_rose) begin
+      if ($realtime - ring_port_rose_at <= NEAR_EDGE_NS)
+        ring_release_phases[0]++;
+      else if (ring_port_rose_at - ring_edge_at <= NEAR_EDGE_NS)
+        ring_release_phases[1]++;
+      else
+        ring_release_phases[2]++;
+      ring_port_rose = 0;
+    end
+    ring_edge_at = $realtime;
+  end
+
+  always @(posedge dut.core_reset_n)
+    if (powered_up)
+      core_sync_releases++;
+
+  always @(posedge dut.ring_reset_n)
+    if (powered_up)
+      ring_sync_releases++;
+
+  task automatic check_release_phases(input bit ring);
+    int phases [3];
+    string port;
+    phases = ring ? ring_release_phases : core_release_phases;
+    port = ring ? "ring_rst_n" : "core_rst_n";
+    note($sformatf("%s released %0d times within 10 ps before a rising edge, %0d within 10 ps after, %0d further",
+                   port, phases[0], phases[1], phases[2]));
+    if (phases[0] == 0 || phases[1] == 0 || phases[2] == 0)
+      fail($sformatf("%s was not released at every phase (%0d, %0d, %0d)", port, phases[0], phases[1], phases[2]));
+  endtask
 
   // RING ACCESS
 
@@ -621,6 +856,8 @@ module ldpcd_tb;
   bit source_stop = 0;
   bit source_busy = 0;
   bit source_gaps = 0;
+  bit planned_gaps = 0;
+  int gap_plan [MAX_BEATS];  // cycles of llr_valid low before each beat of the source
   int forced_gap_beat = -1;
   int gap_count = 0;
   int gap_longest = 0;
@@ -647,7 +884,8 @@ module ldpcd_tb;
   endtask
 
   // Offers one beat from the current falling edge until it is taken.
-  task automatic send_beat(input logic [24:0] beat, output bit taken);
+  task automatic send_beat(input logic [24:0] beat, input int phase, output bit taken);
+    offered_phase = phase;
     llr_valid = 1'b1;
     llr_first = beat[24];
     llr_data = beat[23:0];
@@ -669,9 +907,13 @@ module ldpcd_tb;
       for (int beat = 0; beat < frame_llr_count[frames[index]]; beat++) begin
         if (source_stop)
           break;
-        if (source_gaps)
+        if (planned_gaps && gap_plan[beat_number] > 0) begin
+          llr_valid = 1'b0;
+          repeat (gap_plan[beat_number]) @(negedge core_clk);
+        end else if (source_gaps) begin
           source_gap(beat_number);
-        send_beat(llr_memory[frame_llr_start[frames[index]] + beat], taken);
+        end
+        send_beat(llr_memory[frame_llr_start[frames[index]] + beat], beat % POSITION_BEATS, taken);
         beat_number++;
       end
     end
@@ -683,7 +925,7 @@ module ldpcd_tb;
   task automatic source_junk(input int frame, input int first, input int count);
     bit taken;
     for (int beat = first; beat < first + count; beat++)
-      send_beat({1'b0, llr_memory[frame_llr_start[frame] + beat][23:0]}, taken);
+      send_beat({1'b0, llr_memory[frame_llr_start[frame] + beat][23:0]}, -1, taken);
     llr_valid = 1'b0;
   endtask
 
@@ -700,16 +942,72 @@ module ldpcd_tb;
     powered_up = 1;
   endtask
 
-  task automatic release_ring_reset();
-    @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    ring_model_reset();
-    repeat (2) @(posedge ring_clk);
+  // Each release of a port takes the next offset from the rising edge of its own clock. Some
+  // fall within 10 ps of the edge, where only the two-stage synchronizer keeps the release clean.
+  int core_releases = 0;
+  int ring_releases = 0;
+
+  function automatic real release_offset(int index, real period);
+    case (index % 6)
+      0: return -period / 2.0;  // falling edge
+      1: return -0.010;
+      2: return 0.010;
+      3: return -0.001;
+      4: return 0.001;
+      default: return period * 0.3;
+    endcase
+  endfunction
+
+  // Both release tasks return on the falling edge before the first rising edge after the
+  // release, so a beat or flit driven then is sampled in the first cycle out of reset.
+  task automatic release_core_reset();
+    real offset;
+    offset = release_offset(core_releases++, core_period);
+    if (offset > 0.0) begin
+      @(posedge core_clk);
+      #(offset);
+      core_rst_n = 1'b1;
+      @(negedge core_clk);
+    end else begin
+      @(negedge core_clk);
+      if (offset <= -core_period / 2.0)
+        core_rst_n = 1'b1;
+      else
+        fork
+          begin
+            #(core_period / 2.0 + offset);
+            core_rst_n = 1'b1;
+          end
+        join_none
+    end
   endtask
 
-  task automatic release_core_reset();
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
+  task automatic release_ring_port();
+    real offset;
+    offset = release_offset(ring_releases++, RING_PERIOD);
+    if (offset > 0.0) begin
+      @(posedge ring_clk);
+      #(offset);
+      ring_rst_n = 1'b1;
+      @(negedge ring_clk);
+    end else begin
+      @(negedge ring_clk);
+      if (offset <= -RING_PERIOD / 2.0)
+        ring_rst_n = 1'b1;
+      else
+        fork
+          begin
+            #(RING_PERIOD / 2.0 + offset);
+            ring_rst_n = 1'b1;
+          end
+        join_none
+    end
+  endtask
+
+  task automatic release_ring_reset();
+    release_ring_port();
+    ring_model_reset();
+    repeat (2) @(posedge ring_clk);
   endtask
 
   task automatic release_both_resets();
@@ -892,6 +1190,8 @@ module ldpcd_tb;
       end
     join
     wait_checked(frames.size());
+
+    llr_stall_phase(workload);
   endtask
 
   // RUN: STARVE
@@ -912,9 +1212,10 @@ module ldpcd_tb;
   endtask
 
   task automatic run_starve();
-    int edges;
+    int edges, workload;
     int frames [$];
     load_case("edges", edges);
+    load_case("workload", workload);
     frames = '{edges, edges + 1, edges + 2};
     foreach (frames[index])
       expect_frame(frames[index]);
@@ -942,6 +1243,9 @@ module ldpcd_tb;
       end
     join
     note($sformatf("%0d input gaps, longest %0d cycles", gap_count, gap_longest));
+
+    source_gaps = 0;
+    llr_gaps_phase(workload);
   endtask
 
   // RUN: LONG
@@ -1025,6 +1329,10 @@ module ldpcd_tb;
     source_junk(first, 200, 40);
     source_frames(frames_last);
     wait_checked(2);
+
+    llr_reset_phase(edges + 2);
+    llr_restart_phase(edges + 2);
+    check_release_phases(0);
   endtask
 
   // RUN: RING_RESET
@@ -1057,8 +1365,7 @@ module ldpcd_tb;
     #(RING_PERIOD * 0.3);
     ring_rst_n = 1'b0;
     repeat (6) @(posedge ring_clk);
-    @(negedge ring_clk);
-    ring_rst_n = 1'b1;
+    release_ring_port();
     ring_model_reset();
     @(negedge ring_clk);
     ring_in_valid = 1'b1;
@@ -1112,6 +1419,13 @@ module ldpcd_tb;
     ring_write(CONTROL, 16'h0001);
     check_read_write_registers("after reprogramming");
     wait_checked(3);
+
+    // the remaining release phases
+    while (ring_releases < 6) begin
+      ring_reset_mid_packet();
+      expect_register(LENGTH, 16'd16, "first access after ring reset");
+    end
+    check_release_phases(1);
   endtask
 
   // RUN: RING_REGS
@@ -1463,6 +1777,343 @@ module ldpcd_tb;
                      status_after[15:8]));
   endtask
 
+  // LLR PORT: GAP PHASE OF STARVE
+
+  localparam int GAP_CYCLES_MAX = 8;
+
+  // Three stretches of 512 beats: bursts of 1 .. 8 beats after gaps of 1 .. 8 cycles (every
+  // pair), random gaps of 0 .. 8 cycles, and groups of three full-rate bursts of 2 .. 6 beats
+  // with one-cycle gaps between them. Each group follows a gap of 12 cycles, because at full
+  // rate the loader falls behind and the port would never take two beats in a row again.
+  task automatic llr_gaps_phase(input int workload);
+    int beat, target;
+    int frames [$];
+    string histogram;
+    frames = '{workload, workload + 1};
+    foreach (frames[index])
+      expect_frame(frames[index]);
+    target = frames_checked + frames.size();
+
+    beat = 0;
+    while (beat < 512)
+      for (int length = 1; length <= GAP_CYCLES_MAX; length++)
+        for (int gap = 1; gap <= GAP_CYCLES_MAX; gap++) begin
+          if (beat < 512)
+            gap_plan[beat] = gap;
+          beat += length;
+        end
+    for (beat = 512; beat < 1024; beat++)
+      gap_plan[beat] = random_range(0, 1) == 0 ? 0 : random_range(1, GAP_CYCLES_MAX);
+    beat = 1024;
+    while (beat < 1536) begin
+      gap_plan[beat] = 12;
+      for (int burst_index = 0; burst_index < 3; burst_index++) begin
+        if (burst_index > 0 && beat < 1536)
+          gap_plan[beat] = 1;
+        beat += random_range(2, 6);
+      end
+    end
+    planned_gaps = 1;
+
+    // coverage of this phase only, with dec_ready high again
+    foreach (gap_lengths[length])
+      gap_lengths[length] = 0;
+    burst_gaps = 0;
+    ready_falls = 0;
+    toggle_checks = 0;
+    lookahead_check = 1;
+    toggle_inputs = 1;
+
+    note("gap phase");
+    program_frame(frames[0], 0);
+    @(negedge core_clk);
+    source_frames(frames);
+    wait (frames_checked >= target);
+
+    histogram = "";
+    for (int length = 1; length <= 9; length++)
+      histogram = {histogram, $sformatf(" %0d", gap_lengths[length])};
+    note($sformatf("gaps of 1 .. 8 and 9 or more cycles:%s", histogram));
+    note($sformatf("%0d one-cycle gaps with two beats taken back to back on each side", burst_gaps));
+    note($sformatf("%0d falls of llr_ready, %0d mid-cycle input checks", ready_falls, toggle_checks));
+    for (int length = 1; length <= GAP_CYCLES_MAX; length++)
+      if (gap_lengths[length] == 0)
+        fail($sformatf("no gap of %0d cycles between beats", length));
+    if (burst_gaps == 0)
+      fail("no one-cycle gap between two full-rate bursts");
+    if (toggle_checks == 0)
+      fail("the mid-cycle input check did not run");
+  endtask
+
+  // LLR PORT: STALL PHASE OF DEC_STALL
+
+  localparam int STALL_SPACING = 8;
+
+  // Every eighth beat ends a burst of four. The first beat of the burst leaves the port register
+  // at once, the second is held there because the loader takes at most one beat every second
+  // cycle, and the third goes into the skid register, so llr_ready falls with the fourth
+  // offered. The other beats come every seventh cycle, which drains the loader before the next
+  // burst. Position q aims at the beat indices congruent to q modulo 8, so twelve positions
+  // reach every index.
+  task automatic llr_stall_phase(input int workload);
+    int beats, position_beat, hit, target;
+    int frames [$];
+    longint falls;
+    string missing;
+    frames = '{workload + 2, workload + 3};
+    foreach (frames[index])
+      expect_frame(frames[index]);
+    target = frames_checked + frames.size();
+
+    beats = 0;
+    foreach (frames[index])
+      beats += frame_llr_count[frames[index]];
+    for (int beat = 0; beat < beats; beat++)
+      gap_plan[beat] = 6;
+    for (int beat = 3; beat < beats; beat++) begin
+      position_beat = beat % POSITION_BEATS;
+      if ((position_beat + STALL_SPACING - (beat / POSITION_BEATS) % STALL_SPACING) % STALL_SPACING == 0) begin
+        gap_plan[beat - 2] = 0;
+        gap_plan[beat - 1] = 0;
+        gap_plan[beat] = 0;
+      end
+    end
+    planned_gaps = 1;
+
+    // the output stall above also dropped llr_ready, so count this phase only
+    foreach (phase_falls[phase])
+      phase_falls[phase] = 0;
+    ready_falls = 0;
+    lookahead_check = 1;
+
+    note("LLR stall phase");
+    program_frame(frames[0], 0);
+    @(negedge core_clk);
+    source_frames(frames);
+    wait (frames_checked >= target);
+
+    hit = 0;
+    falls = 0;
+    missing = "";
+    for (int phase = 0; phase < POSITION_BEATS; phase++) begin
+      falls += phase_falls[phase];
+      if (phase_falls[phase] > 0)
+        hit++;
+      else
+        missing = {missing, $sformatf(" %0d", phase)};
+    end
+    note($sformatf("llr_ready fell under an offered beat at %0d of %0d beat indices (%0d falls, %0d in all)",
+                   hit, POSITION_BEATS, falls, ready_falls));
+    if (hit != POSITION_BEATS)
+      fail($sformatf("llr_ready never fell under an offered beat at indices%s", missing));
+  endtask
+
+  // LLR PORT: RESET PHASES OF CORE_RESET
+
+  localparam int RESET_POINTS = 5;
+
+  task automatic core_reset_now(input string where);
+    core_rst_n = 1'b0;
+    note($sformatf("core reset %s, %0d LLR beats taken, %0d frames delivered", where, llr_accepted,
+                   frames_checked));
+    source_stop = 1;
+    expect_clear();
+    wait (!source_busy);
+    source_stop = 0;
+  endtask
+
+  // A junk beat is offered through the reset and held until it is taken after the release.
+  task automatic release_with_junk(input logic [23:0] data);
+    bit taken;
+    @(negedge core_clk);
+    offered_phase = -1;
+    llr_valid = 1'b1;
+    llr_first = 1'b0;
+    llr_data = data;
+    repeat (7) @(negedge core_clk);
+    release_core_reset();
+    send_beat({1'b0, data}, -1, taken);
+    llr_valid = 1'b0;
+  endtask
+  // Junk beats and then a whole frame. Once the window is idle, FRAMES must have risen by one
+  // and the cut count must not have moved, so no beat from before the reset started a frame.
+  task automatic decode_after_reset(input int frame);
+    logic [15:0] frames_before, status_before, status_after;
+    int target;
+    int frames [$];
+    wait_status_bit(0, 1'b1, "core out of reset");
+    repeat (24) @(posedge ring_clk);
+    ring_read(FRAMES, frames_before);
+    ring_read(STATUS, status_before);
+    frames = '{frame};
+    expect_frame(frame);
+    target = frames_checked + 1;
+    planned_gaps = 0;
+    @(negedge core_clk);
+    source_junk(frame, 0, 16);
+    source_frames(frames);
+    wait (frames_checked >= target);
+    repeat (2500) @(posedge core_clk);
+    wait_status_bit(2, 1'b0, "window idle after the frame");
+    expect_register(FRAMES, frames_before + 16'd1, "frames started after a core reset");
+    ring_read(STATUS, status_after);
+    if (status_after[15:8] != status_before[15:8])
+      fail($sformatf("STATUS cut count went from %0d to %0d after a core reset", status_before[15:8],
+                     status_after[15:8]));
+  endtask
+
+  task automatic reset_in_transfer(input int point, input int frame);
+    int frames [$];
+    longint start;
+    bit reached;
+    string where;
+    foreach (gap_plan[index])
+      gap_plan[index] = 0;
+    case (point)
+      0: begin
+        frames = '{frame};
+        where = "in position 1 with the skid register full";
+      end
+      1: begin
+        frames = '{frame, frame};
+        gap_plan[frame_llr_count[frame] - 2] = 16;
+        where = "with the first beat of the next frame in the skid register";
+      end
+      2: begin
+        frames = '{frame};
+        foreach (gap_plan[index])
+          gap_plan[index] = 2;
+        where = "with a beat in the port register and llr_ready high";
+      end
+      3: begin
+        frames = '{frame, frame};
+        where = "after 300 cycles of llr_ready low under an offered beat";
+      end
+      default: begin
+        frames = '{frame};
+        for (int beat = 0; beat < frame_llr_count[frame]; beat += 3)
+          gap_plan[beat] = 8;
+        where = "with the skid register full and llr_valid low";
+      end
+    endcase
+    planned_gaps = 1;
+    foreach (frames[index])
+      expect_frame(frames[index]);
+
+    start = llr_accepted;
+    source_busy = 1;
+    fork
+      begin
+        @(negedge core_clk);
+        source_frames(frames);
+      end
+      begin
+        reached = 0;
+        while (source_busy && !reached) begin
+          @(posedge core_clk);
+          #(core_period * 0.3);
+          case (point)
+            0: reached = accepted_now && !llr_ready && llr_accepted - start >= 200;
+            1: reached = accepted_now && !llr_ready && accepted_first && llr_accepted - start > 1;
+            2: reached = accepted_now && llr_ready && llr_accepted - start >= 300;
+            3: reached = blocked_run >= 300;
+            default: begin
+              if (accepted_now && !llr_ready && llr_accepted - start >= 100) begin
+                #(core_period * 0.3);
+                reached = !llr_valid && !llr_ready;
+              end
+            end
+          endcase
+        end
+        if (!reached)
+          fail({"reset point not reached: ", where});
+        core_reset_now(where);
+      end
+    join
+  endtask
+
+  task automatic llr_reset_phase(input int frame);
+    reset_offered_cycles = 0;
+    program_frame(frame, 0);
+    decode_after_reset(frame);
+    for (int point = 0; point < RESET_POINTS; point++) begin
+      reset_in_transfer(point, frame);
+      release_with_junk(24'(32'hA5C3_0F00 + point));
+      decode_after_reset(frame);
+    end
+    note($sformatf("%0d core cycles in reset with llr_valid high", reset_offered_cycles));
+    if (reset_offered_cycles == 0)
+      fail("no beat was offered during a core reset");
+  endtask
+
+  // After a core reset in mid-transfer the next beat is offered in the first cycle after the
+  // release: the first beat of a frame, a junk beat and then the frame, and the first beat of
+  // a frame with a second reset before llr_ready has risen.
+  task automatic llr_restart_phase(input int frame);
+    int target;
+    int frames [$];
+    longint start;
+    bit taken, reached;
+    frames = '{frame};
+    toggle_checks = 0;
+    toggle_inputs = 1;
+
+    for (int variant = 0; variant < 3; variant++) begin
+      expect_frame(frame);
+      start = llr_accepted;
+      source_busy = 1;
+      fork
+        begin
+          @(negedge core_clk);
+          source_frames(frames);
+        end
+      join_none
+      reached = 0;
+      while (source_busy && !reached) begin
+        @(posedge core_clk);
+        #(core_period * 0.3);
+        reached = accepted_now && !llr_ready && llr_accepted - start >= 150 + 100 * variant;
+      end
+      if (!reached)
+        fail("the skid register never filled in the first frame");
+      core_reset_now("with the skid register full");
+      repeat (3) @(negedge core_clk);
+
+      expect_frame(frame);
+      target = frames_checked + 1;
+      first_take_cycle = -1;
+      release_core_reset();
+      case (variant)
+        0: source_frames(frames);
+        1: begin
+          send_beat({1'b0, llr_memory[frame_llr_start[frame] + 7][23:0]}, -1, taken);
+          source_frames(frames);
+        end
+        default: begin
+          fork
+            source_frames(frames);
+            begin
+              @(posedge core_clk);
+              #(core_period * 0.3);
+              core_rst_n = 1'b0;
+              note("core reset again in the second cycle after the release");
+              repeat (3) @(negedge core_clk);
+              release_core_reset();
+              first_take_cycle = -1;
+            end
+          join
+        end
+      endcase
+      wait (frames_checked >= target);
+      note($sformatf("beat offered from the first cycle after the release, taken in cycle %0d",
+                     first_take_cycle));
+      if (first_take_cycle < 3)
+        fail($sformatf("first beat after the release taken in cycle %0d", first_take_cycle));
+    end
+    if (toggle_checks == 0)
+      fail("the mid-cycle input check did not run");
+  endtask
+
   // RUN SELECTION
 
   initial begin
@@ -1475,16 +2126,18 @@ module ldpcd_tb;
       test_name = "";
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ seed;
+    if ($test$plusargs("toggle_inputs"))
+      toggle_inputs = 1;
     ring_model_reset();
     $display("INFO %s: core period %0.3f ns, ring period %0.1f ns", test_name, core_period, RING_PERIOD);
 
     case (test_name)
       "workload":   limit_cycles = 400000;
       "edges":      limit_cycles = 200000;
-      "dec_stall":  limit_cycles = 250000;
-      "starve":     limit_cycles = 300000;
+      "dec_stall":  limit_cycles = 330000;
+      "starve":     limit_cycles = 380000;
       "long":       limit_cycles = 200000;
-      "core_reset": limit_cycles = 250000;
+      "core_reset": limit_cycles = 430000;
       "ring_reset": limit_cycles = 250000;
       "ring_regs":  limit_cycles = 100000;
       "race":       limit_cycles = 200000;
@@ -1520,6 +2173,10 @@ module ldpcd_tb;
     repeat (200) @(posedge core_clk);
     if (expect_frames.size() != 0)
       fail($sformatf("%0d frames not delivered", expect_frames.size()));
+    note($sformatf("%0d core and %0d ring releases of the synchronized resets checked", core_sync_releases,
+                   ring_sync_releases));
+    if (core_sync_releases == 0 || ring_sync_releases == 0)
+      fail("a synchronized reset was never released, so its release checks did not run");
     note($sformatf("%0d frames checked, %0d LLR beats taken, %0d core cycles", frames_checked, llr_accepted,
                    core_cycle));
     if (error_count == 0)
