@@ -541,11 +541,11 @@ Reset ports (exceptions 1 and 2)
    check can therefore be dropped, and the bound keeps the route from each
    port to its synchronizer within one core period. The multiplexer inputs are the
    scan bypass, which case analysis switches off (scan_mode low), so the
-   bound ends there on a path that is never live. The testbench asserts in
-   every run, for both domains, that the synchronized reset falls with its
-   port, rises only at a rising edge of its own clock, and rises neither
-   before the second nor after the third edge after the port, with releases
-   placed as close as 1 ps to a clock edge.
+   bound ends there on a path that is never live. The reset synchronizer's
+   unit testbench checks that the synchronized reset falls with its port,
+   rises only at a rising edge of its own clock, and rises neither before the
+   second nor after the third edge after the port, with releases placed as
+   close as 1 ps to a clock edge.
 
    In shift the bypass takes each port to every flop of its domain that has
    an asynchronous reset. The bound is tighter than the recovery check at the

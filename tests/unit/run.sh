@@ -44,6 +44,8 @@ run_bench() {
     fi
 }
 
+run_bench tb_ldpcd_reset_synchronizer \
+    "$rtl/ldpcd_reset_synchronizer.sv"
 run_bench tb_ldpcd_lane_rotator \
     "$rtl/ldpcd_lane_rotator.sv"
 run_bench tb_ldpcd_check_half \
