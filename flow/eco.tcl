@@ -130,7 +130,7 @@ set placed [placement_snapshot]
 global_route -start_incremental
 set strengthened [strengthen_drivers $round]
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
+repair_setup 0.15
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 set changed [unroute_changed $placed]

@@ -147,7 +147,7 @@ if {$step eq "detail"} {
     # New nets are timed without wires until the next extraction, hence the
     # setup margin.
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+    repair_setup 0.1
     repair_timing -hold -hold_margin 0.05 -verbose
     detailed_placement
     set changed [unroute_changed $placed]

@@ -59,7 +59,11 @@ proc repair_routed_antennas {report route_args} {
     global diode
     set rounds 0
     while {[check_antennas -report_file $report] > 0 && $rounds < 3} {
+        # The diodes join routed nets. Without new guides for those nets the
+        # next repair_timing stops on them (RSZ-0074, a route to one pin of two).
+        global_route -start_incremental
         repair_antennas $diode -iterations 1 -ratio_margin 20
+        global_route -end_incremental
         check_placement
         global_connect
         detailed_route {*}$route_args
@@ -102,4 +106,18 @@ proc extract_and_time {spef} {
     read_corner_parasitics $spef
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
+}
+
+# Setup repair with rebuffering. If the resizer still meets a net whose global
+# route misses a pin (RSZ-0074), the repair is repeated without rebuffering,
+# so that sizing and the other moves still run, and the log says so.
+proc repair_setup {margin} {
+    if {[catch {repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose} message]} {
+        if {![string match "*RSZ-0074*" $message]} {
+            error $message
+        }
+        puts "repair_setup: $message"
+        puts "repair_setup: repeating the setup repair without rebuffering"
+        repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering -verbose
+    }
 }
