@@ -108,3 +108,63 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "sg13g2_buf_2"
 load_ff = 10
+
+# HAND-OFF VIEWS
+# The committed abstract and models equal the ones that make views rebuilds.
+[[rebuilt]]
+committed = "views/ldpcd.lef"
+built = "$build/views/ldpcd.lef"
+
+[[rebuilt]]
+committed = "views/ldpcd_*.lib"
+built = "$build/views/ldpcd_*.lib"
+
+# FAULTS IN THE PROJECT'S OWN CHECKS
+# Each damages one built file or the RTL in the copy, and the check must fail.
+[[fault]]
+name = "sram_flipped"
+build = "openroad -no_init -no_splash -exit tests/faults/sram_flipped.tcl"
+command = "env CHECK_DB=build/ldpcd/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "row 2 west u_bank_k2_j0 R0, pins south (expected MX, north)"
+needs = ["build/ldpcd/3_place.odb"]
+
+[[fault]]
+name = "sram_input_shared"
+build = "openroad -no_init -no_splash -exit tests/faults/sram_input_shared.tcl"
+command = "env CLOCK_REPORT_STAGE=6_final LDPCD_BUILD=build/ldpcd NUM_CORES=8 openroad -no_init -no_splash -exit scripts/clock_report.tcl"
+says = "u_bank_k1_j1.u_macro/A_ADDR[3] is driven by u_bank_k0_j1.read_address_q[3]"
+needs = ["build/ldpcd/6_final.odb"]
+
+[[fault]]
+name = "scan_flop_bypassed"
+build = "python3 tests/faults/scan_flop_bypassed.py build/ldpcd"
+command = "scripts/scan_shift --netlist build/ldpcd/6_final.v --chains build/ldpcd/reports/scan_chains.txt --work build/ldpcd/scan_shift_fault --report build/ldpcd/reports/scan_shift_fault.rpt"
+says = "scan shift: FAIL"
+needs = ["build/ldpcd/6_final.v"]
+
+[[fault]]
+name = "dec_valid_no_reset"
+patch = "tests/faults/dec_valid_no_reset.patch"
+command = "tests/reset_x/run.sh"
+says = "FAIL dec_valid: X or Z"
+
+[[fault]]
+name = "model_arc_scaled"
+build = "python3 tests/faults/lib_arc_scaled.py build/ldpcd"
+command = "env VIEW_CORNER=slow LDPCD_BUILD=build/ldpcd NUM_CORES=8 openroad -no_init -no_splash -exit scripts/check_models.tcl"
+says = "dec_valid"
+needs = ["build/ldpcd/6_final.odb", "build/ldpcd/5_3_eco_slow.spef", "build/ldpcd/views/ldpcd_slow.lib"]
+
+[[fault]]
+name = "pair_ring_hold"
+build = "python3 tests/faults/lib_ring_hold.py build/ldpcd"
+command = "env VIEW_CORNER=fast LDPCD_BUILD=build/ldpcd NUM_CORES=8 openroad -no_init -no_splash -exit scripts/abutted_pair.tcl"
+says = "abutted_pair: FAIL"
+needs = ["build/ldpcd/views/ldpcd_fast.lib", "build/ldpcd/views/ldpcd.lef"]
+
+[[fault]]
+name = "row_ring_pin_moved"
+build = "python3 tests/faults/lef_ring_pin_moved.py build/ldpcd"
+command = "python3 scripts/row_of_four.py build/ldpcd/views/ldpcd.lef"
+says = "ring_out_data[5]"
+needs = ["build/ldpcd/views/ldpcd.lef"]
