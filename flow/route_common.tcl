@@ -59,8 +59,8 @@ proc repair_routed_antennas {report route_args} {
     global diode
     set rounds 0
     while {[check_antennas -report_file $report] > 0 && $rounds < 3} {
-        # The diodes join routed nets. Without new guides for those nets the
-        # next repair_timing stops on them (RSZ-0074, a route to one pin of two).
+        # The diodes join routed nets, which get new guides here. The setup
+        # repair below can still stop on a net whose guide misses a pin.
         global_route -start_incremental
         repair_antennas $diode -iterations 1 -ratio_margin 20
         global_route -end_incremental

@@ -1,16 +1,16 @@
 name,figure,value
 ldpcd,bench_cycles_per_iteration,524
 ldpcd,bench_cycles_per_position,2121
-ldpcd,cell_area_um2,525973
-ldpcd,core_area_um2,2.78574e+06
-ldpcd,die_area_um2,2.856e+06
-ldpcd,excepted_endpoints,3174
+ldpcd,cell_area_um2,525842
+ldpcd,core_area_um2,2.51595e+06
+ldpcd,die_area_um2,2.5872e+06
+ldpcd,excepted_endpoints,3186
 ldpcd,exceptions,10
-ldpcd,hold_slack_ns,0.05015
+ldpcd,hold_slack_ns,0.049983
 ldpcd,max_delays_ns,7.142
 ldpcd,period_ns,7.142
-ldpcd,power_mw,69.4642
-ldpcd,setup_slack_ns,0.218806
-ldpcd,synth_cells,20027
-ldpcd,timed_endpoints,19944
-ldpcd,wire_length_um,1.65872e+06
+ldpcd,power_mw,67.4029
+ldpcd,setup_slack_ns,0.511651
+ldpcd,synth_cells,20451
+ldpcd,timed_endpoints,20073
+ldpcd,wire_length_um,1.6478e+06

@@ -152,19 +152,19 @@ says = "FAIL dec_valid: X or Z"
 name = "model_arc_scaled"
 build = "python3 tests/faults/lib_arc_scaled.py build/ldpcd"
 command = "env VIEW_CORNER=slow LDPCD_BUILD=build/ldpcd NUM_CORES=8 openroad -no_init -no_splash -exit scripts/check_models.tcl"
-says = "dec_valid"
+says = "check_models: FAIL dec_valid"
 needs = ["build/ldpcd/6_final.odb", "build/ldpcd/5_3_eco_slow.spef", "build/ldpcd/views/ldpcd_slow.lib"]
 
 [[fault]]
 name = "pair_ring_hold"
 build = "python3 tests/faults/lib_ring_hold.py build/ldpcd"
 command = "env VIEW_CORNER=fast LDPCD_BUILD=build/ldpcd NUM_CORES=8 openroad -no_init -no_splash -exit scripts/abutted_pair.tcl"
-says = "abutted_pair: FAIL"
+says = "abutted_pair: FAIL ring"
 needs = ["build/ldpcd/views/ldpcd_fast.lib", "build/ldpcd/views/ldpcd.lef"]
 
 [[fault]]
 name = "row_ring_pin_moved"
 build = "python3 tests/faults/lef_ring_pin_moved.py build/ldpcd"
 command = "python3 scripts/row_of_four.py build/ldpcd/views/ldpcd.lef"
-says = "ring_out_data[5]"
+says = "FAIL edge 0|1: ring_out_data[5] meets ring_in_data[5]"
 needs = ["build/ldpcd/views/ldpcd.lef"]
