@@ -157,9 +157,9 @@ optimistic for hold at the chip if an output also has a much shorter path.
 The chip's ring clock must reach the ring_clk pins of neighbouring instances
 within 0.3 ns of each other. ``check-pair`` adds this skew to the ring
 clock's setup and hold uncertainty on the paths between the two instances.
-On run r08's models the link between the instances then holds by 0.35 ns at
-the fast corner (0.65 ns without skew), and setup has more than 31 ns to
-spare.
+On run r09c's models the link between the instances then holds by 0.38 ns
+at the fast corner, and setup has more than 31 ns to spare (on r08's models
+the link held by 0.35 ns with the skew and 0.65 ns without it).
 
 Checks on the views
 ~~~~~~~~~~~~~~~~~~~
@@ -219,7 +219,9 @@ derated late for a ``-max`` delay and early for a ``-min`` delay, as the
 block's own timing does. On run r08's database the pair's port slacks came
 within 0.05 ns of the block's own (func constraints with drivers and loads),
 except the hold of llr_ready, where the single arc per output left the pair
-2.2 ns optimistic at the slow corner. The clock ports get no driving cell, because the
+2.2 ns optimistic at the slow corner. llr_ready has been driven from a flop
+since then, and on run r09c's models every arc is within 0.5 % of the block
+(``check-models``). The clock ports get no driving cell, because the
 pair's clocks stand for the chip's tree at the instance pins. The check
 fails on a negative slack in any group (the ring link, the ring ports, the
 LLR and decoded-output ports and scan for setup and hold, the resets for

@@ -6,8 +6,8 @@ the slow corner (setup) and at the fast corner (hold), in ns, from the flow's
 own reports at the stage reached; sign-off figures are marked as such. Area
 is the standard-cell area in um2 without fill. A run record (``rNN_*.rst``)
 gives the cause and the fix. ``place.png`` shows r04's placed block and
-``route.png`` r08's routed block; ``r04/`` and ``r08/`` hold report
-excerpts.
+``route.png`` r09c's routed block; ``r04/``, ``r08/`` and ``r09/`` hold report
+excerpts. ``make_stamps.rst`` records the check of the rebuild stamps.
 
 .. list-table::
    :header-rows: 1
@@ -94,3 +94,33 @@ excerpts.
      - 0
      - 525,973 (sign-off)
      - flow reads the sign-off corners' wire capacitance; only record failed
+   * - r09a
+     - global route (stopped)
+     - -
+     - -
+     - -
+     - stopped at iteration 60
+     - -
+     - 460,611 (placement)
+     - outline 1,680 x 1,540 um, 53.2 %, placement density 0.6; the bank
+       address unit left channel 1 and the corridor overflowed
+   * - r09b
+     - route repair (stopped)
+     - -0.076 (route repair 1)
+     - -0.286
+     - +0.047
+     - 0
+     - 0
+     - -
+     - placement density 0.7, global route clean; the second route repair
+       stopped on RSZ-0074
+   * - r09c
+     - GDS, views, sign-off record
+     - +0.512 (sign-off)
+     - 0.00 (sign-off)
+     - +0.050 (sign-off)
+     - 0
+     - 0
+     - 525,842 (sign-off)
+     - setup repair falls back without rebuffering on RSZ-0074; closure
+       database, figures recorded in ``signoff.csv``, views committed

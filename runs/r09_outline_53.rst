@@ -76,3 +76,84 @@ iterations:
      - +0.082 / +0.053 ns
      - not reached
      - +0.167 / +0.053 ns
+
+Detailed routing stopped on the second route repair (r09b)
+-----------------------------------------------------------
+
+Detailed routing ended with no router or antenna violation, setup at
+-0.709 ns at the slow corner and 68 slew misses. The first repair round on
+the extracted parasitics brought setup to -0.076 ns (7 endpoints) and put
+5 antenna diodes in. The second round stopped in the resizer:
+
+.. code-block:: text
+
+   [WARNING RSZ-0075] makeBufferedNet failed for driver u_bank_address.write_shift\[33\]$_DFFE_PP_/Q
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_21569_/Y' and net '_14239_'
+   at grid (442800, 702000): found route to 1 pins, expected 2
+
+Rebuffering builds its trees from the global routes, and one net's route
+missed a pin. We took the diodes for the cause and ran the antenna repair
+inside an incremental global route, so that their nets get new guides. The
+setup repair now also catches RSZ-0074 and repeats itself without
+rebuffering, with a line in the log.
+
+r09c: the closure database
+--------------------------
+
+The new guides did not cure it. The second route repair met RSZ-0074 again,
+and the fallback ran:
+
+.. code-block:: text
+
+   repair_setup: RSZ-0074
+   repair_setup: repeating the setup repair without rebuffering
+   route: 15 nets to route again
+
+Everything else repeated r09b exactly (global route, detailed routing and
+the first repair gave the same figures), and the flow then ran to GDS in
+70 minutes at 8 threads. The ECO's first round sized up 4 drivers and
+inserted 32 buffers on 36 nets over the slew limits, which also took setup
+from -0.068 to +0.512 ns. The second round had nothing to do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r08
+     - r09c
+   * - sign-off setup, slow
+     - +0.219 ns
+     - +0.512 ns
+   * - sign-off hold
+     - +0.050 ns
+     - +0.050 ns
+   * - clock insertion / skew, slow, final layout
+     - 2.443 / 0.355 ns
+     - 2.326 / 0.341 ns
+   * - largest SRAM spread, final layout
+     - 0.051 ns
+     - 0.075 ns
+   * - cell area, sign-off
+     - 525,973 um2
+     - 525,842 um2
+   * - die area
+     - 2,856,000 um2
+     - 2,587,200 um2
+   * - power, sign-off
+     - 69.5 mW
+     - 67.4 mW
+   * - model check, worst arc (slow / typ / fast)
+     - 91 % (llr_ready)
+     - 0.08 / 0.05 / 0.49 %
+
+On this database the floorplan check (53.2 % at placement, 56.1 % at the
+end, which is not judged), the clock report, the scan shift through all nine
+chains, the four-state reset test, the model check at three corners, the
+abutted pair at slow and fast and the row of four all passed. Sign-off
+recorded its figures with ``--record`` (``design, bench, size, placement,
+power, routing, slack, constrained`` and ``exceptions``), and the LEF and the
+three Liberty files were committed from ``make views``. Excerpts are in
+``r09/``.
+
+The cause of RSZ-0074 is not known. The fallback loses rebuffering in that
+round only, and the ECO stage uses the same repair.
