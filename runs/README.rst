@@ -124,3 +124,13 @@ excerpts. ``make_stamps.rst`` records the check of the rebuild stamps.
      - 525,842 (sign-off)
      - setup repair falls back without rebuffering on RSZ-0074; closure
        database, figures recorded in ``signoff.csv``, views committed
+   * - r11
+     - make signoff, commit dffd2c0
+     - +0.512 (sign-off)
+     - 0.00 (sign-off)
+     - +0.050 (sign-off)
+     - 0
+     - 0
+     - 525,842 (sign-off)
+     - SIGNOFF PASS from a clean checkout, every project check passed;
+       the same layout as r09c

@@ -12,38 +12,42 @@ strap pins.
 
 ## Status
 
-The design is **not signed off**. The last `make signoff`, from a clean
-checkout (run r08), passed every check of the sign-off command but `record`,
-whose figures were renewed from that run afterwards, and every project check
-but the comparison of the Liberty views with the block's own timing. A whole
-`signoff run` on r08's database after the renewal (commit c5354b5) gave
-`SIGNOFF PASS ldpcd: 30 passed`; no `make signoff` has given it yet. That
-miss and the starting utilization are listed with their figures in
-`signoff/pending`. The table gives each target against the measured figure
-and the run that gave it; the runs are in `runs/README.rst`.
+The block is signed off by run r11: one `make signoff` from a clean
+checkout of commit dffd2c0 with an empty build folder, at 8 threads. The
+sign-off command printed `SIGNOFF PASS ldpcd`, and every project check
+passed. Nothing is open, so there is no `signoff/pending` list. The table gives each target
+against the measured figure and the run that gave it; the runs are in
+`runs/README.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles per iteration | <= 528 | 524 | r08, signoff bench `workload` |
-| cycles per decided position | <= 2,150 | 2,121 | r08, signoff bench `workload` |
-| setup, slow corner, 5% OCV, both modes | >= 0 at 7.142 ns | +0.219 ns | r08, signoff `slack` |
-| hold, every corner | >= 0 | +0.050 ns | r08, signoff `slack` |
-| core clock insertion delay, slow | <= 2.7 ns | 2.443 ns (own script, macros counted) | r08, `scripts/clock_report.tcl` |
-| core clock skew, macros counted | <= 0.6 ns | 0.355 ns | r08, `scripts/clock_report.tcl` |
-| SRAM clock pin to its own registers | <= 0.15 ns | 0.051 ns worst; every SRAM input from its own wrapper | r08, `scripts/clock_report.tcl` |
-| starting utilization | 53% of the notched core | **47.9% (open)** | r08, `scripts/check_floorplan.tcl` |
-| IR drop, supply at the TopMetal2 crossings | <= 3% per rail | 0.13% (1.56 mV at 69.5 mW) | r08, signoff `ir` |
-| slew, capacitance, fanout | Liberty limits | pass | r08, signoff `electrical` |
-| DRC, LVS, antennas | clean | pass | r08, signoff `drc`, `lvs`, `antenna` |
-| bench, coverage, mutants, gate simulation, equivalence | pass | pass; lines 100%, branches 99.8%, mutants 100% and 95% | r08 |
-| scan shift through every chain | pass | 9 chains, no mismatch | r08, `scripts/scan_shift` |
-| Liberty port arcs against the block | within 5% | **llr_ready 91%, dec_last 14% on the early clock-to-output (open)** | r08, `scripts/check_models.tcl` |
-| two abutted instances from the models | ring and I/O budgets met | pass; ring setup +31.9 ns, worst hold +0.089 ns | r08, `scripts/abutted_pair.tcl` |
+| cycles per iteration | <= 528 | 524 | r11, signoff bench `workload` |
+| cycles per decided position | <= 2,150 | 2,121 | r11, signoff bench `workload` |
+| setup, slow corner, 5% OCV, both modes | >= 0 at 7.142 ns | +0.512 ns | r11, signoff `slack` |
+| hold, every corner | >= 0 | +0.050 ns | r11, signoff `slack` |
+| core clock insertion delay, slow | <= 2.7 ns | 2.326 ns (own script, macros counted) | r11, `scripts/clock_report.tcl` |
+| core clock skew, macros counted | <= 0.6 ns | 0.341 ns | r11, `scripts/clock_report.tcl` |
+| SRAM clock pin to its own registers | <= 0.15 ns | 0.075 ns worst; every SRAM input from its own wrapper | r11, `scripts/clock_report.tcl` |
+| starting utilization | 53% of the notched core, within one point | 53.2% | r11, `scripts/check_floorplan.tcl` on the placed database |
+| die area | <= 2,600,000 um2 | 2,587,200 um2 (1,680 x 1,540 um) | r11, signoff `goals` |
+| IR drop, supply at the TopMetal2 crossings | <= 3% per rail | 0.10% (1.26 mV at 67.4 mW) | r11, signoff `ir` |
+| slew, capacitance, fanout | Liberty limits | pass | r11, signoff `electrical` |
+| DRC, LVS, antennas | clean | pass | r11, signoff `drc`, `lvs`, `antenna` |
+| bench, coverage, mutants, gate simulation, equivalence | pass | pass; lines 100%, branches 99.8%, mutants 100% and 90% | r11 |
+| scan shift through every chain | pass | 9 chains, no mismatch | r11, `scripts/scan_shift` |
+| four-state reset | no unknown control output | pass | r11, `tests/reset_x/run.sh` |
+| Liberty port arcs against the block | within 5%, three corners | worst 0.08% slow, 0.05% typ, 0.49% fast | r11, `scripts/check_models.tcl` |
+| two abutted instances from the views | ring and port budgets met | pass; ring link setup +31.7 ns, hold +0.38 ns (fast) | r11, `scripts/abutted_pair.tcl` |
+| four instances in a row from the LEF | pins meet, nothing enters a neighbour or the notch | 78 of 78 items | r11, `scripts/row_of_four.py` |
 
-Run r08 was made with commit fb0a768; the commits after it change records
-and documents only. Synthesis gives 19,965 cells (18,650 logic cells),
-against the plan's estimate of 30,000: the phi tables and the exclusive sums
-map smaller than planned, and nothing was added to reach a size.
+Release 1.0 is the database of run r11 and the hand-off views in `views/`.
+`signoff run --release` on the closure database r09c gave `SIGNOFF PASS
+ldpcd: 32 passed`, with the planted faults of the project's own checks and
+the comparison of the committed views. r11 rebuilt that database exactly:
+the same DEF and netlist, no difference in the GDS by strmcmp, and the same
+views. Synthesis gives 20,451 cells (19,090 logic cells), against
+the plan's corrected estimate of about 20,000; nothing was added to reach a
+size.
 
 ## RTL freeze
 
@@ -70,6 +74,7 @@ report, a review or a failing test. Changes since the freeze:
 | signoff/ | sign-off configuration, drop sources, locked limits, open items |
 | scripts/ | own checks, the CI driver and the sign-off driver |
 | runs/ | table of runs, run records, layout picture and report excerpts |
+| views/ | hand-off LEF and Liberty (slow, typical, fast), generated by `make views` from the final database and compared with each rebuild by sign-off |
 
 ## Tools
 
@@ -89,13 +94,16 @@ constraint and supply checks, the floorplan check and `signoff run --early` on
 the placed database. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds the block to GDS and runs the whole sign-off and the
-project's own checks (scan shift through every chain, four-state reset,
-clock tree figures and each SRAM's own input registers, floorplan, the
-hand-off views with the comparison of their Liberty arcs against the block's
-own timing, and two abutted instances timed from the views). It takes
-hours and runs outside CI. `make views` alone builds the hand-off views
-(GDS, LEF, Liberty and SPEF at three corners, netlist, SDC by mode, pin
-order) from the final database; the integration notes describe them.
+project's own checks: scan shift through every chain, four-state reset,
+clock tree figures and each SRAM's own input registers, the floorplan on the
+placed and on the final database, the hand-off views with the comparison of
+their Liberty arcs against the block's own timing, two abutted instances
+timed from the views, four instances placed in a row from the LEF, and the
+reset mutant proofs. It takes about three hours and runs outside CI.
+`make views` alone builds the hand-off views (GDS, LEF, Liberty and SPEF at
+three corners, netlist, SDC by mode, pin order) from the final database; the
+integration notes describe them. `make proofs` proves the two mutants that no
+bench run can kill equivalent to the RTL (tb/README.rst, Surviving mutants).
 
 A flow stage is redone when the content of its inputs changes, not their
 dates. Each stage depends on a stamp in `build/ldpcd/stamps/` with the SHA-256
