@@ -30,13 +30,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE CONTROL
-# In func the test controls stay low, in shift both are high. The flow leaves
-# them free and gives them an input budget instead.
+# In func the test controls stay low. In shift scan_mode stays high for the
+# whole test and scan_en is a timed input (SCAN below), so that the shift and
+# the capture cycles and the switch between them are timed at the shift clock.
+# The flow leaves both free and gives them an input budget instead.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_mode]
 } elseif {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports scan_mode]
 }
 
@@ -106,11 +107,23 @@ set_input_delay {*}$ring_outside -min 0.0 $ring_scan_inputs
 set_output_delay {*}$ring_outside -max $scan_budget $ring_scan_outputs
 set_output_delay {*}$ring_outside -min 0.0 $ring_scan_outputs
 
-# scan_en and scan_mode reach every scan flop, clock gate and reset bypass,
-# and they switch only between modes with idle cycles around. In the flow
-# their fanout trees get the whole core period, so repair still sizes them.
+# scan_en and scan_mode reach every scan flop, clock gate and reset bypass.
+# In the flow their fanout trees get the whole core period, so repair still
+# sizes them.
 if {$mode eq "flow"} {
     set_input_delay {*}$core_outside 0.0 $test_controls
+}
+
+# In shift scan_en takes the 16 ns scan budget. The tester drives it in the
+# same 40 ns cycle to the registers of both clocks, and in test mode each
+# clock comes from the tester on its own pin, so the budget of the registers
+# on ring_clk counts from ring_clk's mean arrival, as that of the registers on
+# core_clk counts from core_clk's.
+if {$mode eq "shift"} {
+    set_input_delay {*}$core_outside -max 16.0 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+    set_input_delay {*}$ring_outside -max 16.0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$ring_outside -min 0.0 -add_delay [get_ports scan_en]
 }
 
 # RESETS
@@ -127,7 +140,18 @@ set_false_path -hold -from $resets
 # core_clk and ring_clk are asynchronous. Every crossing goes through a
 # two-flop synchronizer or a staging register loaded under a synchronized
 # handshake, so a bound of one core period replaces the timed path.
-set_max_delay 7.142 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 7.142 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# In shift the bounds start at the registers, because scan_en has an input
+# delay against each clock. Its arrival against one clock at the other
+# clock's registers is then timed for setup as a path between two 40 ns
+# clocks, and like every path between the clocks it has no hold check.
+if {$mode eq "shift"} {
+    set core_launch [all_registers -clock core_clk]
+    set ring_launch [all_registers -clock ring_clk]
+} else {
+    set core_launch [get_clocks core_clk]
+    set ring_launch [get_clocks ring_clk]
+}
+set_max_delay 7.142 -ignore_clock_latency -from $core_launch -to [get_clocks ring_clk]
+set_max_delay 7.142 -ignore_clock_latency -from $ring_launch -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
