@@ -242,83 +242,117 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_STAMPS)/6_final.sha
 	@cat $(FLOW_BUILD)/reports/6_final_drc_count.rpt
 
 # SCAN SHIFT
+# The chains are simulated as the hand-off chain description gives them. The
+# description is built with the views (HAND-OFF VIEWS).
+SCAN_CHAINS := $(FLOW_BUILD)/views/ldpcd_scan_chains.txt
 INPUTS_scan_shift := scripts/scan_shift
-$(FLOW_BUILD)/reports/scan_shift.rpt: $(FLOW_BUILD)/6_final.gds $(FLOW_STAMPS)/scan_shift.sha
+$(FLOW_BUILD)/reports/scan_shift.rpt: $(FLOW_BUILD)/6_final.gds $(SCAN_CHAINS) $(FLOW_STAMPS)/scan_shift.sha
+	@mkdir -p $(FLOW_LOGS)
 	@echo "flow: scan shift"
-	@scripts/scan_shift --netlist $(FLOW_BUILD)/6_final.v --chains $(FLOW_BUILD)/reports/scan_chains.txt \
+	@scripts/scan_shift --netlist $(FLOW_BUILD)/6_final.v --chains $(SCAN_CHAINS) \
 		--work $(FLOW_BUILD)/scan_shift --report $@ > $(FLOW_LOGS)/scan_shift.log 2>&1 \
 		|| { tail -n 30 $(FLOW_LOGS)/scan_shift.log; rm -f $@; exit 1; }
 	@cat $@
 
 # ==============================================================================
 # HAND-OFF VIEWS
-# GDS, abstract, Liberty and SPEF at three corners, netlist, SDC of each mode
-# and pin order, all from the final database. Each corner runs in its own
-# session, so the corners can be built in parallel.
+# GDS, abstract, SPEF at three corners, Liberty of each mode at three corners,
+# netlist, SDC of each mode and pin order, all from the final database. Each
+# mode and corner runs in its own session, so they can be built in parallel.
 # ==============================================================================
 
 .PHONY: views check-models check-pair check-row
 
 VIEWS_DIR := $(FLOW_BUILD)/views
+VIEWS_MODES := func shift
 VIEWS_CORNERS := slow typ fast
 VIEWS_OPENROAD := FLOW_HOME=$(FLOW_HOME) $(FLOW_OPENROAD)
 VIEWS_SLOW := $(VIEWS_DIR)/ldpcd_slow.lib $(VIEWS_DIR)/ldpcd_slow.spef $(VIEWS_DIR)/ldpcd.lef \
-	$(VIEWS_DIR)/ldpcd.v $(VIEWS_DIR)/ldpcd_func.sdc $(VIEWS_DIR)/ldpcd_shift.sdc
+	$(VIEWS_DIR)/ldpcd.v $(VIEWS_DIR)/ldpcd_func.sdc
 VIEWS_TYP := $(VIEWS_DIR)/ldpcd_typ.lib $(VIEWS_DIR)/ldpcd_typ.spef
 VIEWS_FAST := $(VIEWS_DIR)/ldpcd_fast.lib $(VIEWS_DIR)/ldpcd_fast.spef
-VIEWS := $(VIEWS_DIR)/ldpcd.gds $(VIEWS_SLOW) $(VIEWS_TYP) $(VIEWS_FAST) $(VIEWS_DIR)/ldpcd_pins.csv
+VIEWS_SHIFT_SLOW := $(VIEWS_DIR)/ldpcd_shift_slow.lib $(VIEWS_DIR)/ldpcd_shift.sdc
+VIEWS_SHIFT_TYP := $(VIEWS_DIR)/ldpcd_shift_typ.lib
+VIEWS_SHIFT_FAST := $(VIEWS_DIR)/ldpcd_shift_fast.lib
+VIEWS := $(VIEWS_DIR)/ldpcd.gds $(VIEWS_SLOW) $(VIEWS_TYP) $(VIEWS_FAST) \
+	$(VIEWS_SHIFT_SLOW) $(VIEWS_SHIFT_TYP) $(VIEWS_SHIFT_FAST) $(VIEWS_DIR)/ldpcd_pins.csv
 # The finish stage writes 6_final.odb and then the GDS, the target of its rule.
 VIEWS_FINAL := $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb
-INPUTS_views := flow/views.tcl $(FLOW_SDC)
+INPUTS_views := flow/views.tcl $(FLOW_SDC) $(LDPCD_SDC)
 INPUTS_views_slow := $(INPUTS_views) scripts/lef_notch.py
 INPUTS_views_pins := scripts/pin_order.tcl
 
 views: $(VIEWS)
 
-# Runs flow/views.tcl for one corner; a failed run removes the corner's views.
+# Runs flow/views.tcl for one mode and corner; a failed run removes its views.
 define views_corner
 	@mkdir -p $(FLOW_LOGS)
-	@echo "views: $(1) corner"
-	@VIEW_CORNER=$(1) $(VIEWS_OPENROAD) flow/views.tcl > $(FLOW_LOGS)/views_$(1).log 2>&1 \
-		|| { tail -n 30 $(FLOW_LOGS)/views_$(1).log; rm -f $(2); exit 1; }
+	@echo "views: $(1) $(2)"
+	@VIEW_MODE=$(1) VIEW_CORNER=$(2) $(VIEWS_OPENROAD) flow/views.tcl > $(FLOW_LOGS)/views_$(1)_$(2).log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/views_$(1)_$(2).log; rm -f $(3); exit 1; }
 endef
 
 $(VIEWS_DIR)/ldpcd.gds: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# The slow session also writes the abstract, the netlist and the SDC of each
-# mode.
+# The slow session of each mode also writes that mode's SDC, and the func one
+# the abstract and the netlist.
 $(VIEWS_SLOW) &: $(VIEWS_FINAL) $(FLOW_STAMPS)/views_slow.sha
-	$(call views_corner,slow,$(VIEWS_SLOW))
+	$(call views_corner,func,slow,$(VIEWS_SLOW))
 
 $(VIEWS_TYP) &: $(VIEWS_FINAL) $(FLOW_STAMPS)/views.sha
-	$(call views_corner,typ,$(VIEWS_TYP))
+	$(call views_corner,func,typ,$(VIEWS_TYP))
 
 $(VIEWS_FAST) &: $(VIEWS_FINAL) $(FLOW_STAMPS)/views.sha
-	$(call views_corner,fast,$(VIEWS_FAST))
+	$(call views_corner,func,fast,$(VIEWS_FAST))
+
+$(VIEWS_SHIFT_SLOW) &: $(VIEWS_FINAL) $(FLOW_STAMPS)/views.sha
+	$(call views_corner,shift,slow,$(VIEWS_SHIFT_SLOW))
+
+$(VIEWS_SHIFT_TYP) &: $(VIEWS_FINAL) $(FLOW_STAMPS)/views.sha
+	$(call views_corner,shift,typ,$(VIEWS_SHIFT_TYP))
+
+$(VIEWS_SHIFT_FAST) &: $(VIEWS_FINAL) $(FLOW_STAMPS)/views.sha
+	$(call views_corner,shift,fast,$(VIEWS_SHIFT_FAST))
 
 $(VIEWS_DIR)/ldpcd_pins.csv: $(VIEWS_FINAL) $(FLOW_STAMPS)/views_pins.sha
 	$(call flow_stage,scripts/pin_order.tcl,views_pins)
 
+# SCAN CHAINS
+# Traced in the final database, and compared with the stitch step's report.
+INPUTS_views_chains := scripts/scan_chains.tcl $(FLOW_SDC) $(LDPCD_SDC)
+views: $(SCAN_CHAINS)
+$(SCAN_CHAINS): $(VIEWS_FINAL) $(FLOW_BUILD)/reports/scan_chains.txt $(FLOW_STAMPS)/views_chains.sha
+	@mkdir -p $(FLOW_LOGS)
+	@echo "views: scan chains"
+	@$(VIEWS_OPENROAD) scripts/scan_chains.tcl > $(FLOW_LOGS)/views_chains.log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/views_chains.log; rm -f $@; exit 1; }
+
 # CHECKS ON THE VIEWS
-# check-models compares every arc of each corner's Liberty with the block's
-# own timing, check-pair times two abutted instances from the slow and the
-# fast model. Every corner runs, and the target fails if one of them fails.
+# check-models compares every arc of each mode's Liberty at each corner with
+# the block's own timing in that mode, check-pair times two abutted instances
+# in func and in shift from the slow and the fast model of each mode. Every
+# run goes ahead, and the target fails if one of them fails.
 check-models: $(VIEWS)
-	@failed=0; for corner in $(VIEWS_CORNERS); do \
-		VIEW_CORNER=$$corner $(VIEWS_OPENROAD) scripts/check_models.tcl > $(FLOW_LOGS)/check_models_$$corner.log 2>&1 \
-			|| { failed=1; grep -E '^(check_models: FAIL|Error)' $(FLOW_LOGS)/check_models_$$corner.log | head -n 20; }; \
-		grep -E "^check_models: $$corner[ ,]" $(FLOW_LOGS)/check_models_$$corner.log; \
-	done; exit $$failed
+	@mkdir -p $(FLOW_LOGS)
+	@failed=0; for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+		log=$(FLOW_LOGS)/check_models_$${mode}_$$corner.log; \
+		VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEWS_OPENROAD) scripts/check_models.tcl > $$log 2>&1 \
+			|| { failed=1; grep -E '^(check_models: FAIL|Error)' $$log | head -n 20; }; \
+		grep -E "^check_models: $$mode $$corner[ ,]" $$log \
+			|| { failed=1; echo "check-models: no summary line in $$log"; }; \
+	done; done; exit $$failed
 
 check-pair: $(VIEWS)
-	@failed=0; for corner in slow fast; do \
-		VIEW_CORNER=$$corner $(VIEWS_OPENROAD) scripts/abutted_pair.tcl > $(FLOW_LOGS)/abutted_pair_$$corner.log 2>&1 \
-			|| { failed=1; grep -E '^(abutted_pair: FAIL|Error)' $(FLOW_LOGS)/abutted_pair_$$corner.log | head -n 20; }; \
-		sed -n '/^derate rule/p;/^group/,/^resets/p' $(FLOW_BUILD)/reports/abutted_pair_$$corner.rpt 2>/dev/null; \
-		grep -E "^abutted_pair: $$corner " $(FLOW_LOGS)/abutted_pair_$$corner.log; \
-	done; exit $$failed
+	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
+	@failed=0; for mode in func shift; do for corner in slow fast; do \
+		run=$${mode}_$$corner; rm -f $(FLOW_BUILD)/reports/abutted_pair_$$run.rpt; \
+		VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEWS_OPENROAD) scripts/abutted_pair.tcl > $(FLOW_LOGS)/abutted_pair_$$run.log 2>&1 \
+			|| { failed=1; grep -E '^(abutted_pair: FAIL|Error)' $(FLOW_LOGS)/abutted_pair_$$run.log | head -n 20; }; \
+		sed -n '/^derate rule/p;/^chain wire/p;/^group/,/^resets/p;/ skew, /p' $(FLOW_BUILD)/reports/abutted_pair_$$run.rpt 2>/dev/null; \
+		grep -E "^abutted_pair: $$mode $$corner " $(FLOW_LOGS)/abutted_pair_$$run.log; \
+	done; done; exit $$failed
 
 # check-row places four instances from the abstract alone.
 check-row: $(VIEWS_DIR)/ldpcd.lef

@@ -9,18 +9,40 @@ set stdcell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C
 if {![dict exists $stdcell_corners $corner]} {
     error "abutted_pair: unknown corner $corner"
 }
-set model $view_dir/ldpcd_$corner.lib
-set sdc $view_dir/ldpcd_func.sdc
+set mode func
+if {[info exists ::env(VIEW_MODE)]} {
+    set mode $::env(VIEW_MODE)
+}
+if {$mode eq "func"} {
+    set library ldpcd_$corner
+    set netlist ldpcd_pair
+} elseif {$mode eq "shift"} {
+    set library ldpcd_shift_$corner
+    set netlist ldpcd_pair_shift
+} else {
+    error "abutted_pair: unknown mode $mode"
+}
+set model $view_dir/$library.lib
+set sdc $view_dir/ldpcd_$mode.sdc
 foreach file [list $model $view_dir/ldpcd.lef $sdc] {
     if {![file exists $file]} {
         error "abutted_pair: $file is missing"
     }
 }
+set model_file [open $model]
+set model_text [read $model_file]
+close $model_file
+if {![regexp {^\s*library\s*\(\s*"?([\w]+)"?\s*\)} $model_text -> model_library] || $model_library ne $library} {
+    error "abutted_pair: $model is not library $library"
+}
 
-# Skew of the chip's ring clock between the ring_clk pins of neighbouring
-# instances, as the integration notes assume it. It is added to the ring
-# clock's uncertainty on the path between the instances only.
+# Skew of the chip's clocks between the clock pins of neighbouring instances,
+# as the integration notes assume it. Each is added to its clock's
+# uncertainty on the paths between the instances only. Only the scan chains
+# cross between the instances on core_clk, so core_skew applies in shift only.
 set ring_skew 0.3
+set core_skew 0.3
+set skews [dict create ring_clk $ring_skew core_clk $core_skew]
 
 # PAIR FROM THE VIEWS
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -30,13 +52,115 @@ read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $view_dir/ldpcd.lef
 read_liberty $platform_dir/lib/sg13g2_stdcell_[dict get $stdcell_corners $corner].lib
 read_liberty $model
-read_verilog $project_dir/tests/abutted_pair/ldpcd_pair.v
-link_design ldpcd_pair
+read_verilog $project_dir/tests/abutted_pair/$netlist.v
+link_design $netlist
+
+# CHAIN LINK WIRE
+# In shift each chain runs from the west instance's scan_out[i] to the east
+# instance's scan_in[i] on a chip wire, with the east instance placed at the
+# west one's width. The wire is as long as the Manhattan distance between the
+# two pin centres and takes the platform's signal wire RC. Its capacitance is
+# scaled by corner as in the block's own SPEF, its resistance is not.
+set chain_clocks {core_clk {0 1 2 3 4 5 6 7} ring_clk {8}}
+set chain_lines {}
+if {$mode eq "shift"} {
+    set rc_file [open $platform_dir/setRC.tcl]
+    set rc_text [read $rc_file]
+    close $rc_file
+    if {![regexp -line {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $rc_text -> wire_resistance wire_capacitance]
+        || ![string is double -strict $wire_resistance] || ![string is double -strict $wire_capacitance]} {
+        error "abutted_pair: no signal wire RC in $platform_dir/setRC.tcl"
+    }
+    set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+
+    set master [[ord::get_db] findMaster ldpcd]
+    if {$master eq "NULL" || $master eq ""} {
+        error "abutted_pair: no macro ldpcd in $view_dir/ldpcd.lef"
+    }
+    set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set pitch [expr {[$master getWidth] / double($micron)}]
+    proc pin_centre {master name micron} {
+        set mterm [$master findMTerm $name]
+        if {$mterm eq "NULL" || $mterm eq ""} {
+            error "abutted_pair: no pin $name in the abstract"
+        }
+        set box [$mterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+    }
+
+    # Ten RC sections per wire, written as SPEF so that the delay calculator
+    # reduces the line itself. Pin capacitances are left to the timer.
+    set sections 10
+    set spef_lines [list {*SPEF "ieee 1481-1999"} "*DESIGN \"$netlist\"" {*DATE ""} {*VENDOR ""} \
+                        "*PROGRAM \"[file tail [info script]]\"" {*VERSION ""} \
+                        {*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"} {*DIVIDER /} {*DELIMITER :} \
+                        {*BUS_DELIMITER []} {*T_UNIT 1 NS} {*C_UNIT 1 PF} {*R_UNIT 1 KOHM} {*L_UNIT 1 HENRY} ""]
+    set lengths {}
+    dict for {clock bits} $chain_clocks {
+        foreach bit $bits {
+            lassign [pin_centre $master "scan_out\[$bit\]" $micron] west_x west_y
+            lassign [pin_centre $master "scan_in\[$bit\]" $micron] east_x east_y
+            set length [expr {abs($pitch + $east_x - $west_x) + abs($east_y - $west_y)}]
+            dict set lengths $bit $length
+            set resistance [expr {$wire_resistance * $length}]
+            set capacitance [expr {$wire_capacitance * $length * $capacitance_scale}]
+            set net "scan_link\[$bit\]"
+            set nodes [list "u_west:scan_out\[$bit\]"]
+            for {set node 1} {$node < $sections} {incr node} {
+                lappend nodes "$net:$node"
+            }
+            lappend nodes "u_east:scan_in\[$bit\]"
+            lappend spef_lines [format "*D_NET %s %.6f" $net $capacitance] "*CONN" \
+                "*I u_west:scan_out\[$bit\] O" "*I u_east:scan_in\[$bit\] I" "*CAP"
+            for {set index 0} {$index <= $sections} {incr index} {
+                set share [expr {$index == 0 || $index == $sections ? 0.5 : 1.0}]
+                lappend spef_lines [format "%d %s %.6f" [expr {$index + 1}] [lindex $nodes $index] \
+                                        [expr {$capacitance * $share / $sections}]]
+            }
+            lappend spef_lines "*RES"
+            for {set index 0} {$index < $sections} {incr index} {
+                lappend spef_lines [format "%d %s %s %.6f" [expr {$index + 1}] [lindex $nodes $index] \
+                                        [lindex $nodes [expr {$index + 1}]] [expr {$resistance / $sections}]]
+            }
+            lappend spef_lines "*END" ""
+        }
+    }
+    set link_dir $build_dir/abutted_pair
+    file mkdir $link_dir
+    set spef_file [open $link_dir/chain_link_$corner.spef w]
+    puts $spef_file [join $spef_lines "\n"]
+    close $spef_file
+    read_spef $link_dir/chain_link_$corner.spef
+
+    set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
+    set longest [tcl::mathfunc::max {*}[dict values $lengths]]
+    lappend chain_lines [format "chain wire: scan_out\[i\] to the east scan_in\[i\], %.1f to %.1f um Manhattan, pitch %.1f um" \
+                             $shortest $longest $pitch]
+    lappend chain_lines [format "chain wire RC: %.4g kohm/um and %.4g pF/um (setRC.tcl, signal), capacitance x %.2f at %s" \
+                             $wire_resistance $wire_capacitance $capacitance_scale $corner]
+    lappend chain_lines [format "chain wire: %.3f kohm and %.4f pF at %.1f um, distributed Elmore delay %.3f ns" \
+                             [expr {$wire_resistance * $longest}] [expr {$wire_capacitance * $longest * $capacitance_scale}] \
+                             $longest [expr {0.5 * $wire_resistance * $wire_capacitance * $capacitance_scale * $longest * $longest}]]
+
+    # The model's output tables end at their largest load, beyond which the
+    # timer extrapolates.
+    if {![regexp {lu_table_template\s*\(\s*\w+\s*\)\s*\{[^\}]*?variable_1\s*:\s*total_output_net_capacitance;[^\}]*?index_1\s*\(\s*"([^"]+)"} \
+              $model_text -> load_index]} {
+        error "abutted_pair: no output load table in $model"
+    }
+    set largest_load [tcl::mathfunc::max {*}[split [string map {" " ""} $load_index] ,]]
+    set pin_load [get_property [get_lib_pins "$library/ldpcd/scan_in\[0\]"] capacitance]
+    set link_load [expr {$wire_capacitance * $longest * $capacitance_scale + $pin_load}]
+    lappend chain_lines [format "chain wire load on scan_out: %.4f pF with the scan_in pin, model tables up to %.4f pF%s" \
+                             $link_load $largest_load [expr {$link_load > $largest_load ? ", extrapolated" : ""}]]
+    puts [join $chain_lines "\n"]
+}
 
 # DELIVERED CONSTRAINTS
-# The block's func SDC is run in a safe interpreter that only records the
-# commands, so that each can be moved from the block's ports to the pair's.
-# A command outside this list stops the check.
+# The block's SDC of the mode is run in a safe interpreter that only records
+# the commands, so that each can be moved from the block's ports to the
+# pair's. A command outside this list stops the check.
 set sdc_commands {}
 proc record_sdc {command args} {
     lappend ::sdc_commands [list $command {*}$args]
@@ -58,7 +182,7 @@ foreach command {current_design create_clock set_clock_uncertainty set_propagate
     set_timing_derate set_input_delay set_output_delay} {
     interp alias $reader $command {} record_sdc $command
 }
-foreach {getter kind} {get_ports port get_pins pin get_clocks clock} {
+foreach {getter kind} {get_ports port get_pins pin get_clocks clock get_cells cell} {
     interp alias $reader $getter {} sdc_objects $kind
 }
 if {[catch {interp eval $reader $sdc_text} message]} {
@@ -69,12 +193,12 @@ interp delete $reader
 proc flatten {value} {
     set objects {}
     foreach item $value {
-        if {[regexp {^(port|pin|clock):} $item]} {
+        if {[regexp {^(port|pin|clock|cell):} $item]} {
             lappend objects $item
         } elseif {$item ne $value} {
             lappend objects {*}[flatten $item]
         } else {
-            error "abutted_pair: '$item' is not a port, pin or clock"
+            error "abutted_pair: '$item' is not a port, pin, cell or clock"
         }
     }
     return $objects
@@ -142,7 +266,7 @@ proc pair_objects {objects} {
         } elseif {$kind eq "clock"} {
             lappend clocks $name
         } else {
-            error "abutted_pair: pin $name of the block has no place on the pair"
+            error "abutted_pair: $kind $name of the block has no place on the pair"
         }
     }
     set result {}
@@ -197,8 +321,10 @@ foreach entry $sdc_commands {
 if {$derate(early) eq "" || $derate(late) eq ""} {
     error "abutted_pair: no early and late derate in $sdc"
 }
-if {![dict exists $uncertainty ring_clk -setup] || ![dict exists $uncertainty ring_clk -hold]} {
-    error "abutted_pair: no setup and hold uncertainty of ring_clk in $sdc"
+foreach clock [dict keys $skews] {
+    if {![dict exists $uncertainty $clock -setup] || ![dict exists $uncertainty $clock -hold]} {
+        error "abutted_pair: no setup and hold uncertainty of $clock in $sdc"
+    }
 }
 
 # BUDGET REFERENCE
@@ -206,9 +332,6 @@ if {![dict exists $uncertainty ring_clk -setup] || ![dict exists $uncertainty ri
 # block, late for a -max delay and early for a -min delay. The mean of the
 # model's nominal clock tree paths, derated as the chip derates them, stands
 # in for it.
-set model_file [open $model]
-set model_text [read $model_file]
-close $model_file
 foreach clock [dict keys $uncertainty] {
     set paths {}
     foreach bound {min max} {
@@ -229,6 +352,7 @@ foreach clock [dict keys $uncertainty] {
 # Clock ports keep no driving cell, because the pair's clocks stand for the
 # chip's tree at the instance pins.
 set port_delays 0
+set block_exceptions {}
 foreach entry $sdc_commands {
     set arguments [lassign $entry command]
     switch -- $command {
@@ -257,12 +381,33 @@ foreach entry $sdc_commands {
         set_max_delay - set_false_path {
             lassign [parse_sdc $command $arguments {-setup -hold -rise -fall -ignore_clock_latency} {-from -to -through}] parsed values
             set arguments {}
+            set description [list $command {*}$values]
+            set inside 0
             foreach key [dict keys $parsed] {
-                if {$key in {-from -to -through}} {
-                    lappend arguments $key [pair_objects [dict get $parsed $key]]
-                } else {
+                if {$key ni {-from -to -through}} {
                     lappend arguments $key
+                    lappend description $key
+                    continue
                 }
+                set objects [flatten [dict get $parsed $key]]
+                set cells [llength [lsearch -all $objects cell:*]]
+                if {$cells > 0 && $cells < [llength $objects]} {
+                    error "abutted_pair: $command $key mixes cells of the block with other objects"
+                } elseif {$cells > 0} {
+                    set inside 1
+                    lappend description $key "$cells registers of the block"
+                } else {
+                    lappend arguments $key [pair_objects $objects]
+                    lappend description $key [regsub -all {\w+:} [join $objects] {}]
+                }
+            }
+            # A bound from or to the block's own registers constrains paths
+            # inside the block only, which the block's sign-off times. It is
+            # left out here, and CROSSINGS BETWEEN THE INSTANCES checks that
+            # no pair path would need it.
+            if {$inside} {
+                lappend block_exceptions [join $description]
+                continue
             }
             $command {*}$arguments {*}$values
         }
@@ -330,61 +475,116 @@ foreach min_max {max min} bound {late early} check {setup hold} {
 }
 
 # SLACK BY GROUP
+# In shift scan_en is grouped by the clock of the registers it reaches, with
+# launches against both clocks. Every other scan group takes the paths
+# launched on one clock into its own ends, and each of them must be captured
+# on that clock too. OpenSTA returned no paths for -from clock combined with
+# -through once the SDC's clock exceptions were read, so the groups select by
+# clock and end instead.
+set groups {}
+proc group {label skew_clock clock options} {
+    lappend ::groups [list $label $skew_clock $clock $options]
+}
 set ring_inputs [get_ports {ring_in_valid ring_in_first ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_first ring_out_data[*]}]
-set groups [list \
-    "ring, west to east" to [get_pins {u_east/ring_in_*}] \
-    "ring input, west" from $ring_inputs \
-    "ring output, east" to $ring_outputs \
-    "llr input" from [get_ports {*_llr_valid *_llr_first *_llr_data[*]}] \
-    "llr output" to [get_ports {*_llr_ready}] \
-    "dec input" from [get_ports {*_dec_ready}] \
-    "dec output" to [get_ports {*_dec_valid *_dec_last *_dec_data[*]}] \
-    "scan input" from [get_ports {*_scan_in[*]}] \
-    "scan output" to [get_ports {*_scan_out[*]}] \
-    "resets" from [get_ports {core_rst_n ring_rst_n}]]
+group "ring, west to east" ring_clk "" [list -to [get_pins {u_east/ring_in_*}]]
+group "ring input, west" "" "" [list -from $ring_inputs]
+group "ring output, east" "" "" [list -to $ring_outputs]
+group "llr input" "" "" [list -from [get_ports {*_llr_valid *_llr_first *_llr_data[*]}]]
+group "llr output" "" "" [list -to [get_ports {*_llr_ready}]]
+group "dec input" "" "" [list -from [get_ports {*_dec_ready}]]
+group "dec output" "" "" [list -to [get_ports {*_dec_valid *_dec_last *_dec_data[*]}]]
 
-proc worst_slack {direction objects min_max} {
+proc chain_bits {name bits} {
+    set names {}
+    foreach bit $bits {
+        lappend names "$name\[$bit\]"
+    }
+    return $names
+}
+if {$mode eq "func"} {
+    group "scan input" "" "" [list -from [get_ports {*_scan_in[*]}]]
+    group "scan output" "" "" [list -to [get_ports {*_scan_out[*]}]]
+} else {
+    set all_bits [concat {*}[dict values $chain_clocks]]
+    foreach family {"scan enable" "scan input" "scan output" "chain link"} {
+        dict for {clock bits} $chain_clocks {
+            set skew_clock ""
+            set from [get_clocks $clock]
+            switch -- $family {
+                "scan enable" {
+                    set from [get_ports scan_en]
+                    set ends [get_clocks $clock]
+                }
+                "scan input" {set ends [get_pins [chain_bits u_west/scan_in $bits]]}
+                "scan output" {set ends [get_ports [chain_bits east_scan_out $bits]]}
+                "chain link" {
+                    set ends [get_pins [chain_bits u_east/scan_in $bits]]
+                    set skew_clock $clock
+                }
+            }
+            group "$family, [string map {_clk {}} $clock]" $skew_clock $clock [list -from $from -to $ends]
+        }
+    }
+}
+group "resets" "" "" [list -from [get_ports {core_rst_n ring_rst_n}]]
+
+# Returns the worst slack, the number of ends and the number of ends captured
+# on a clock other than the one given.
+proc worst_slack {options min_max {clock ""}} {
     set worst ""
     set count 0
-    foreach end [find_timing_paths -$direction $objects -path_delay $min_max \
+    set others 0
+    foreach end [find_timing_paths {*}$options -path_delay $min_max \
                      -group_path_count 100000 -endpoint_path_count 1] {
         set slack [expr {[$end slack] * 1e9}]
         if {$worst eq "" || $slack < $worst} {
             set worst $slack
         }
         incr count
+        if {$clock ne "" && [get_name [$end target_clk]] ne $clock} {
+            incr others
+        }
     }
-    return [list $worst $count]
+    return [list $worst $count $others]
 }
 
-proc ring_skew {amount} {
+proc clock_skew {clock amount} {
     global uncertainty
     foreach check {-setup -hold} {
-        set_clock_uncertainty $check [expr {[dict get $uncertainty ring_clk $check] + $amount}] [get_clocks ring_clk]
+        set_clock_uncertainty $check [expr {[dict get $uncertainty $clock $check] + $amount}] [get_clocks $clock]
     }
+}
+
+proc slack_text {slack} {
+    if {$slack eq ""} {
+        return -
+    }
+    return [format %.3f $slack]
 }
 
 set rows {}
+set skew_lines {}
 set failures {}
-foreach {label direction objects} $groups {
-    if {$label eq "ring, west to east"} {
-        ring_skew $ring_skew
+foreach entry $groups {
+    lassign $entry label skew_clock clock options
+    if {$skew_clock ne ""} {
+        lassign [worst_slack $options min] hold_without_skew
+        clock_skew $skew_clock [dict get $skews $skew_clock]
     }
-    lassign [worst_slack $direction $objects max] setup setup_count
-    lassign [worst_slack $direction $objects min] hold hold_count
-    if {$label eq "ring, west to east"} {
-        ring_skew 0.0
+    lassign [worst_slack $options max $clock] setup setup_count setup_others
+    lassign [worst_slack $options min $clock] hold hold_count hold_others
+    if {$skew_clock ne ""} {
+        clock_skew $skew_clock 0.0
+        lappend skew_lines [format "%s: hold %s ns with %.3f ns of %s skew, %s ns without" \
+                                $label [slack_text $hold] [dict get $skews $skew_clock] $skew_clock \
+                                [slack_text $hold_without_skew]]
     }
-    set columns {}
-    foreach slack [list $setup $hold] {
-        if {$slack eq ""} {
-            lappend columns -
-        } else {
-            lappend columns [format %.3f $slack]
-        }
+    lappend rows [format "%-20s %10s %10s %8d %8d" $label [slack_text $setup] [slack_text $hold] \
+                      $setup_count $hold_count]
+    if {$setup_others + $hold_others > 0} {
+        lappend failures "$label has [expr {$setup_others + $hold_others}] ends captured on a clock other than $clock"
     }
-    lappend rows [format "%-20s %10s %10s %8d %8d" $label {*}$columns $setup_count $hold_count]
     if {$setup_count == 0} {
         lappend failures "$label has no setup path"
     } elseif {$setup < 0.0} {
@@ -399,31 +599,91 @@ foreach {label direction objects} $groups {
     }
 }
 
-set report [open $report_dir/abutted_pair_$corner.rpt w]
-puts $report "abutted_pair: two ldpcd from $model, [file tail $sdc] and ldpcd.lef"
+# CROSSINGS BETWEEN THE INSTANCES
+# Without the block's register bounds a path launched by an instance on one
+# clock and captured on the other would be timed at the full period, so there
+# must be none. The same query on one clock must find paths.
+proc launched_paths {launch capture} {
+    set count 0
+    foreach min_max {max min} {
+        incr count [llength [find_timing_paths -from [get_pins [list u_west/$launch u_east/$launch]] \
+                                 -to [get_clocks $capture] -path_delay $min_max -group_path_count 100000]]
+    }
+    return $count
+}
+set crossing_lines {}
+if {[llength $block_exceptions] > 0} {
+    foreach {launch capture} {core_clk ring_clk ring_clk core_clk} {
+        set count [launched_paths $launch $capture]
+        set own [launched_paths $launch $launch]
+        lappend crossing_lines "instances' $launch pins to $capture: $count paths, to $launch: $own paths"
+        if {$own == 0} {
+            error "abutted_pair: no path from the instances' $launch pins to $launch"
+        }
+        if {$count > 0} {
+            lappend failures "$count paths from the instances' $launch pins are captured on $capture"
+        }
+    }
+}
+
+# CHAIN LINK SLEW
+set slew_lines {}
+if {$mode eq "shift"} {
+    foreach pin [get_pins [chain_bits u_east/scan_in $all_bits]] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            error "abutted_pair: no slew at [get_full_name $pin]"
+        }
+        lappend slew_lines [format "%s slew %.3f ns" [get_full_name $pin] $slew]
+    }
+}
+
+set report_file $report_dir/abutted_pair_${mode}_$corner.rpt
+set report [open $report_file w]
+puts $report "abutted_pair: two ldpcd in $mode from $model, [file tail $sdc] and ldpcd.lef"
 puts $report [format "ring_clk %.3f ns, core_clk %.3f ns, derates %s early and %s late on every delay arc" \
                   [get_property [get_clocks ring_clk] period] [get_property [get_clocks core_clk] period] \
                   $derate(early) $derate(late)]
 puts $report "ring clock skew between the instances $ring_skew ns, on the ring between them only"
+if {$mode eq "shift"} {
+    puts $report "core clock skew between the instances $core_skew ns, on the chains between them only"
+    puts $report [join $chain_lines "\n"]
+}
 puts $report "[join $rule_lines "\n"]\n"
 puts $report [format "%-20s %10s %10s %8s %8s" group setup hold "setup" "hold"]
 puts $report [format "%-20s %10s %10s %8s %8s" "" "(ns)" "(ns)" "ends" "ends"]
 puts $report [join $rows "\n"]
+puts $report "\n[join $skew_lines "\n"]"
+if {[llength $block_exceptions] > 0} {
+    puts $report "\nbounds between the block's own registers, not applied to the pair:"
+    puts $report [join $block_exceptions "\n"]
+    puts $report [join $crossing_lines "\n"]
+}
+if {$mode eq "shift"} {
+    puts $report "\n[join $slew_lines "\n"]"
+}
 close $report
 
-# RING PATHS IN FULL
-ring_skew $ring_skew
-report_checks -to [get_pins {u_east/ring_in_*}] -path_delay max -format full_clock -digits 3 >> $report_dir/abutted_pair_$corner.rpt
-report_checks -to [get_pins {u_east/ring_in_*}] -path_delay min -format full_clock -digits 3 >> $report_dir/abutted_pair_$corner.rpt
+# LINK PATHS IN FULL
+clock_skew ring_clk $ring_skew
+report_checks -to [get_pins {u_east/ring_in_*}] -path_delay max -format full_clock -digits 3 >> $report_file
+report_checks -to [get_pins {u_east/ring_in_*}] -path_delay min -format full_clock -digits 3 >> $report_file
+if {$mode eq "shift"} {
+    clock_skew core_clk $core_skew
+    foreach min_max {max min} {
+        report_checks -to [get_pins [chain_bits u_east/scan_in $all_bits]] -path_delay $min_max \
+            -format full_clock -fields {slew cap} -digits 3 >> $report_file
+    }
+}
 
-set report [open $report_dir/abutted_pair_$corner.rpt]
+set report [open $report_file]
 puts [read $report]
 close $report
 if {[llength $failures] > 0} {
     foreach failure $failures {
         puts "abutted_pair: FAIL $failure"
     }
-    puts "abutted_pair: $corner FAILED"
+    puts "abutted_pair: $mode $corner FAILED"
     exit 1
 }
-puts "abutted_pair: $corner passed"
+puts "abutted_pair: $mode $corner passed"

@@ -6,7 +6,18 @@ set report_dir $build_dir/reports
 file mkdir $work_dir $report_dir
 
 set corner $::env(VIEW_CORNER)
-set liberty $view_dir/ldpcd_$corner.lib
+set mode func
+if {[info exists ::env(VIEW_MODE)]} {
+    set mode $::env(VIEW_MODE)
+}
+if {$mode eq "func"} {
+    set library ldpcd_$corner
+} elseif {$mode eq "shift"} {
+    set library ldpcd_shift_$corner
+} else {
+    error "check_models: unknown mode $mode"
+}
+set liberty $view_dir/$library.lib
 if {[info exists ::env(CHECK_LIBERTY)]} {
     set liberty [file normalize $::env(CHECK_LIBERTY)]
 }
@@ -45,12 +56,12 @@ foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
 read_db $build_dir/6_final.odb
 read_spef $spef
 
-# The models hold the block as seen from bare pins, so the func constraints
+# The models hold the block as seen from bare pins, so the mode's constraints
 # are read without their drivers and loads.
 set sdc_in [open $sdc]
 set sdc_text [read $sdc_in]
 close $sdc_in
-set bare_sdc $work_dir/ldpcd_func_bare.sdc
+set bare_sdc $work_dir/ldpcd_${mode}_${corner}_bare.sdc
 set sdc_out [open $bare_sdc w]
 set dropped 0
 foreach line [split $sdc_text "\n"] {
@@ -64,8 +75,11 @@ close $sdc_out
 if {$dropped == 0} {
     error "check_models: no set_driving_cell or set_load in $sdc"
 }
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
+# The SDC is read before the clock tree counts as built, so its port delays
+# carry no reference pin. OpenSTA can't replace a delay with a reference pin,
+# and every compared port is set to zero delay below. The reference would
+# only have moved the port's arrival.
+set ::env(SIGNOFF_MODE) $mode
 read_sdc $bare_sdc
 set_propagated_clock [all_clocks]
 
@@ -83,7 +97,7 @@ foreach bound {early late} {
 set model_file [open $liberty]
 set model_lines [split [read $model_file] "\n"]
 close $model_file
-set library ""
+set model_library ""
 set cell ""
 set constraints {}
 set outputs {}
@@ -92,7 +106,7 @@ set pin ""
 set type ""
 set transition ""
 foreach line $model_lines {
-    if {[regexp {^\s*library\s*\(\s*"?([^")]+)"?\s*\)} $line -> library]} {
+    if {[regexp {^\s*library\s*\(\s*"?([^")]+)"?\s*\)} $line -> model_library]} {
     } elseif {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
     } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         set clock ""
@@ -119,38 +133,81 @@ foreach line $model_lines {
         set transition ""
     }
 }
-if {$library ne "ldpcd_$corner" || $cell ne "ldpcd"} {
-    error "check_models: $liberty holds library '$library' cell '$cell', not ldpcd_$corner ldpcd"
+if {$model_library ne $library || $cell ne "ldpcd"} {
+    error "check_models: $liberty holds library '$model_library' cell '$cell', not $library ldpcd"
 }
 if {[llength $constraints] == 0 || [llength $outputs] == 0 || [llength $insertions] == 0} {
     error "check_models: no setup, hold, clock-to-output or clock tree arcs read from $liberty"
 }
 
 # PORTS WITHOUT ARCS
-# A port without an arc must have no constrained path in the block either.
-set modelled {}
-foreach arc [concat $constraints $outputs] {
-    dict set modelled [lindex $arc 0] 1
+# Every clock that times a port in the block needs an arc of that kind in the
+# model: setup and hold at each capturing clock for an input, clock-to-output
+# from each launching clock for an output. A port without arcs and without
+# timed paths passes only if case analysis holds it constant in this mode.
+set arcs {}
+foreach arc $constraints {
+    lassign $arc name clock check
+    dict set arcs $name $clock $check 1
+}
+foreach arc $outputs {
+    lassign $arc name clock
+    dict set arcs $name $clock output 1
+}
+foreach arc $insertions {
+    lassign $arc name bound
+    dict set arcs $name $name ${bound}_tree 1
 }
 set failures {}
+set constants {}
 foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {[dict exists $modelled $name] || [llength [get_clocks -quiet $name]] > 0} {
-        continue
-    }
     set direction [get_property $port direction]
-    if {$direction eq "input"} {
-        set paths [find_timing_paths -from $port -path_delay min_max]
+    set timed {}
+    if {$direction in {power ground}} {
+        continue
+    } elseif {[llength [get_clocks -quiet $name]] > 0} {
+        foreach bound {min max} {
+            dict set timed $name ${bound}_tree 1
+        }
+    } elseif {$direction eq "input"} {
+        foreach {check min_max} {setup max hold min} {
+            foreach end [find_timing_paths -from $port -path_delay $min_max -group_path_count 1] {
+                if {[$end target_clk] eq "NULL"} {
+                    lappend failures "$name has a $check path to [get_full_name [$end pin]] without a clock"
+                    continue
+                }
+                dict set timed [get_name [$end target_clk]] $check 1
+            }
+        }
     } elseif {$direction eq "output"} {
-        set paths [find_timing_paths -to $port -path_delay min_max]
+        foreach clock [all_clocks] {
+            if {[llength [find_timing_paths -from $clock -to $port -path_delay min_max]] > 0} {
+                dict set timed [get_name $clock] output 1
+            }
+        }
     } else {
+        lappend failures "$name is a port of direction $direction"
         continue
     }
-    if {[llength $paths] > 0} {
-        lappend failures "$name has timed paths but no arc"
-    } else {
-        puts "check_models: $name has no arc and no timed path"
+    dict for {clock kinds} $timed {
+        foreach kind [dict keys $kinds] {
+            if {![dict exists $arcs $name $clock $kind]} {
+                lappend failures "$name has timed $kind paths at $clock but no arc"
+            }
+        }
     }
+    if {![dict exists $arcs $name] && [dict size $timed] == 0} {
+        set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+        if {$value in {0 1}} {
+            lappend constants "$name has no arc and no timed path, constant $value by case analysis"
+        } else {
+            lappend failures "$name has no arc and no timed path, and no case analysis holds it constant"
+        }
+    }
+}
+foreach line $constants {
+    puts "check_models: $line"
 }
 
 # The model has no arc from an input to an output, so no such path may exist.
@@ -180,17 +237,31 @@ set_clock_uncertainty -hold 0.0 [all_clocks]
 set resets [get_ports {core_rst_n ring_rst_n}]
 unset_path_exceptions -setup -from $resets
 
+# A delay without -add_delay replaces every delay of the port, so the first
+# clock of a port goes without it and the others with it.
+set input_clocks {}
 foreach arc $constraints {
     lassign $arc name clock
-    set port [get_ports $name]
-    unset_input_delay $port
-    set_input_delay 0.0 -clock [get_clocks $clock] $port
+    dict set input_clocks $name $clock 1
 }
+dict for {name clocks} $input_clocks {
+    set add {}
+    foreach clock [dict keys $clocks] {
+        set_input_delay 0.0 -clock [get_clocks $clock] {*}$add [get_ports $name]
+        set add -add_delay
+    }
+}
+set output_clocks {}
 foreach arc $outputs {
     lassign $arc name clock
-    set port [get_ports $name]
-    unset_output_delay $port
-    set_output_delay 0.0 -clock [get_clocks $clock] $port
+    dict set output_clocks $name $clock 1
+}
+dict for {name clocks} $output_clocks {
+    set add {}
+    foreach clock [dict keys $clocks] {
+        set_output_delay 0.0 -clock [get_clocks $clock] {*}$add [get_ports $name]
+        set add -add_delay
+    }
 }
 
 proc worst_slack {from to clock min_max what} {
@@ -198,6 +269,10 @@ proc worst_slack {from to clock min_max what} {
     foreach end [find_timing_paths {*}$from {*}$to -path_delay $min_max -group_path_count 1] {
         if {[$end is_path_delay] || [get_name [$end target_clk]] ne $clock} {
             error "check_models: $what ends in a path without a plain check against $clock"
+        }
+        set start [[$end path] start_path]
+        if {[get_property [$start pin] is_port] && [$start arrival] != 0.0} {
+            error "check_models: $what starts [expr {[$start arrival] * 1e9}] ns after the clock, not at zero delay"
         }
         set slack [$end slack]
         if {$worst eq "" || $slack < $worst} {
@@ -266,7 +341,7 @@ proc compare {port clock arc edge load model block} {
     if {abs($difference) > $tolerance * abs($block) && abs($difference) > $floor_ns} {
         set verdict FAIL
         set where [expr {$load eq "-" ? "" : " at $load pF"}]
-        lappend failures [format "%s %s %s%s: model %.4f ns, block %.4f ns" $port $arc $edge $where $model $block]
+        lappend failures [format "%s %s %s %s%s: model %.4f ns, block %.4f ns" $port $clock $arc $edge $where $model $block]
     }
     lappend rows [format "%-20s %-9s %-10s %-4s %7s %9.4f %9.4f %8.4f %7.2f  %s" \
                       $port $clock $arc $edge $load $model $block $difference $percent $verdict]
@@ -304,24 +379,31 @@ foreach load $loads {
 }
 
 # REPORT
-set report [open $report_dir/check_models_$corner.rpt w]
-puts $report "check_models: $liberty against the block at the $corner corner"
-puts $report "block: 6_final.odb, [file tail $spef], func constraints without drivers and loads, propagated clocks"
+set report_file $report_dir/check_models_${mode}_$corner.rpt
+set report [open $report_file w]
+puts $report "check_models: $liberty against the block in $mode at the $corner corner"
+puts $report "block: 6_final.odb, [file tail $spef], $mode constraints without drivers and loads, propagated clocks"
 puts $report "model: setup and hold as written, clock tree and clock-to-output late x $derate(late) and early x $derate(early)\n"
+foreach line $constants {
+    puts $report $line
+}
+if {[llength $constants] > 0} {
+    puts $report ""
+}
 puts $report [format "%-20s %-9s %-10s %-4s %7s %9s %9s %8s %7s  %s" \
                   port clock arc edge load model block diff "diff %" result]
 puts $report [join $rows "\n"]
 close $report
 
-set report [open $report_dir/check_models_$corner.rpt]
+set report [open $report_file]
 puts [read $report]
 close $report
-puts [format "check_models: %s, %d comparisons, largest difference %.2f %%" $corner $count $worst_percent]
+puts [format "check_models: %s %s, %d comparisons, largest difference %.2f %%" $mode $corner $count $worst_percent]
 if {[llength $failures] > 0} {
     foreach failure $failures {
         puts "check_models: FAIL $failure"
     }
-    puts "check_models: $corner FAILED, [llength $failures] arcs off by more than [expr {$tolerance * 100}] %"
+    puts "check_models: $mode $corner FAILED, [llength $failures] failures"
     exit 1
 }
-puts "check_models: $corner passed"
+puts "check_models: $mode $corner passed"

@@ -119,6 +119,10 @@ built = "$build/views/ldpcd.lef"
 committed = "views/ldpcd_*.lib"
 built = "$build/views/ldpcd_*.lib"
 
+[[rebuilt]]
+committed = "views/ldpcd_scan_chains.txt"
+built = "$build/views/ldpcd_scan_chains.txt"
+
 # FAULTS IN THE PROJECT'S OWN CHECKS
 # Each damages one built file or the RTL in the copy, and the check must fail.
 [[fault]]
@@ -138,9 +142,9 @@ needs = ["build/ldpcd/6_final.odb"]
 [[fault]]
 name = "scan_flop_bypassed"
 build = "python3 tests/faults/scan_flop_bypassed.py build/ldpcd"
-command = "scripts/scan_shift --netlist build/ldpcd/6_final.v --chains build/ldpcd/reports/scan_chains.txt --work build/ldpcd/scan_shift_fault --report build/ldpcd/reports/scan_shift_fault.rpt"
+command = "scripts/scan_shift --netlist build/ldpcd/6_final.v --chains build/ldpcd/views/ldpcd_scan_chains.txt --work build/ldpcd/scan_shift_fault --report build/ldpcd/reports/scan_shift_fault.rpt"
 says = "scan shift: FAIL"
-needs = ["build/ldpcd/6_final.v"]
+needs = ["build/ldpcd/6_final.v", "build/ldpcd/views/ldpcd_scan_chains.txt"]
 
 [[fault]]
 name = "dec_valid_no_reset"
@@ -156,11 +160,32 @@ says = "check_models: FAIL dec_valid"
 needs = ["build/ldpcd/6_final.odb", "build/ldpcd/5_3_eco_slow.spef", "build/ldpcd/views/ldpcd_slow.lib"]
 
 [[fault]]
+name = "shift_model_arc_scaled"
+build = "python3 tests/faults/lib_arc_scaled.py build/ldpcd --mode shift --pin scan_en --arc setup --clock ring_clk"
+command = "env VIEW_MODE=shift VIEW_CORNER=slow LDPCD_BUILD=build/ldpcd NUM_CORES=8 openroad -no_init -no_splash -exit scripts/check_models.tcl"
+says = "check_models: FAIL scan_en ring_clk setup"
+needs = ["build/ldpcd/6_final.odb", "build/ldpcd/5_3_eco_slow.spef", "build/ldpcd/views/ldpcd_shift_slow.lib"]
+
+[[fault]]
+name = "shift_model_arc_missing"
+build = "python3 tests/faults/lib_arc_removed.py build/ldpcd --mode shift --pin scan_en"
+command = "env VIEW_MODE=shift VIEW_CORNER=slow LDPCD_BUILD=build/ldpcd NUM_CORES=8 openroad -no_init -no_splash -exit scripts/check_models.tcl"
+says = "check_models: FAIL scan_en has timed setup paths at core_clk but no arc"
+needs = ["build/ldpcd/6_final.odb", "build/ldpcd/5_3_eco_slow.spef", "build/ldpcd/views/ldpcd_shift_slow.lib"]
+
+[[fault]]
 name = "pair_ring_hold"
 build = "python3 tests/faults/lib_ring_hold.py build/ldpcd"
 command = "env VIEW_CORNER=fast LDPCD_BUILD=build/ldpcd NUM_CORES=8 openroad -no_init -no_splash -exit scripts/abutted_pair.tcl"
 says = "abutted_pair: FAIL ring"
 needs = ["build/ldpcd/views/ldpcd_fast.lib", "build/ldpcd/views/ldpcd.lef"]
+
+[[fault]]
+name = "pair_chain_hold"
+build = "python3 tests/faults/lib_ring_hold.py build/ldpcd --mode shift --pin 'scan_in[0]'"
+command = "env VIEW_MODE=shift VIEW_CORNER=fast LDPCD_BUILD=build/ldpcd NUM_CORES=8 openroad -no_init -no_splash -exit scripts/abutted_pair.tcl"
+says = "abutted_pair: FAIL chain link, core hold slack"
+needs = ["build/ldpcd/views/ldpcd_shift_fast.lib", "build/ldpcd/views/ldpcd_shift.sdc", "build/ldpcd/views/ldpcd.lef"]
 
 [[fault]]
 name = "row_ring_pin_moved"

@@ -4,14 +4,16 @@ import os
 import re
 import sys
 
-parser = argparse.ArgumentParser(description="Raise the hold requirement of one ring input in a Liberty model in a build folder.")
+parser = argparse.ArgumentParser(description="Raise the hold requirement of one input, a ring input by default, in a Liberty model in a build folder.")
 parser.add_argument("build")
 parser.add_argument("--corner", default="fast")
+parser.add_argument("--mode", choices=["func", "shift"], default="func")
 parser.add_argument("--pin", default="ring_in_valid")
 parser.add_argument("--add", type=float, default=1.0, help="ns")
 args = parser.parse_args()
 
-path = os.path.join(args.build, "views", f"ldpcd_{args.corner}.lib")
+model = f"ldpcd_{args.corner}.lib" if args.mode == "func" else f"ldpcd_shift_{args.corner}.lib"
+path = os.path.join(args.build, "views", model)
 with open(path) as liberty:
     lines = liberty.read().split("\n")
 
