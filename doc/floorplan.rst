@@ -270,8 +270,9 @@ after global placement:
 * No chain ends on a flop whose D input comes from the other domain (a
   synchronizer's first stage or a staging register). The script moves another
   flop to the end, and it stops with an error if it cannot.
-* The order is written to ``reports/scan_chains.txt``, for the testbench that
-  flushes the chains.
+* The order is written to ``reports/scan_chains.txt``. The hand-off chain
+  description is traced again from the final database and must equal it
+  (see the Elwha-LDPCD integration notes, Test mode).
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +335,8 @@ Constraints
 ``constraints/ldpcd.sdc`` serves three modes, chosen by SIGNOFF_MODE:
 
 * func: core_clk 7.142 ns, ring_clk 40 ns, scan_en and scan_mode at 0.
-* shift: both clocks 40 ns, scan ports 16 ns, scan_en and scan_mode at 1.
+* shift: both clocks 40 ns, scan ports 16 ns, scan_mode at 1 and scan_en
+  timed against each clock.
 * flow (no SIGNOFF_MODE): func clocks with scan_en and scan_mode free and given
   the whole core period, so that shift paths get hold repair.
 

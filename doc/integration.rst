@@ -45,7 +45,8 @@ Clocks and resets
 * ring_clk is asynchronous to core_clk.
 * core_rst_n and ring_rst_n are asserted asynchronously and released through
   a two-stage synchronizer inside the block. Either can be asserted alone.
-* scan_en and scan_mode must be held low in functional use.
+* scan_en and scan_mode must be held low in functional use. Test mode has
+  its own section below.
 
 Power
 -----
@@ -66,8 +67,9 @@ Hand-off views
 
 ``make views`` builds the views from the final database (``6_final.odb``)
 into ``views/`` of the build folder (``build/ldpcd/views`` by default). Each
-corner is written by its own OpenROAD session (``flow/views.tcl``), which
-loads only that corner's Liberty.
+mode and corner is written by its own OpenROAD session (``flow/views.tcl``),
+which loads only that corner's Liberty and reads only that mode's
+constraints.
 
 .. list-table::
    :header-rows: 1
@@ -79,13 +81,20 @@ loads only that corner's Liberty.
    * - ldpcd.lef
      - abstract, cell ``ldpcd``
    * - ldpcd_slow.lib, ldpcd_typ.lib, ldpcd_fast.lib
-     - timing models, libraries ``ldpcd_slow``, ``ldpcd_typ`` and ``ldpcd_fast``
+     - func timing models, libraries ``ldpcd_slow``, ``ldpcd_typ`` and ``ldpcd_fast``
+   * - ldpcd_shift_slow.lib, ldpcd_shift_typ.lib, ldpcd_shift_fast.lib
+     - test-mode timing models, libraries ``ldpcd_shift_slow`` and so on,
+       from the shift constraints (see Test mode)
+   * - ldpcd_scan_chains.txt
+     - the nine scan chains in shift order (see Test mode)
    * - ldpcd.v
      - final netlist without fill cells
    * - ldpcd_slow.spef, ldpcd_typ.spef, ldpcd_fast.spef
      - extracted parasitics
    * - ldpcd_func.sdc, ldpcd_shift.sdc
-     - the block's constraints as read in each mode
+     - the block's constraints as read in each mode. In shift the bounds
+       between the clocks start at the block's registers, which the file
+       lists one by one.
    * - ldpcd_pins.csv
      - signal pins sorted by side (south, east, north, west) and offset
 
@@ -105,8 +114,8 @@ own sign-off times them.
 Timing models
 ~~~~~~~~~~~~~
 
-The models are written by write_timing_model from the func constraints
-without drivers and loads, with propagated clocks. Each data input has a
+The models are written by write_timing_model from the constraints of their
+mode without drivers and loads, with propagated clocks. Each data input has a
 setup and a hold value per edge (the resets a setup value only), each output
 one clock-to-output table over the load, and each clock a shortest and a
 longest clock tree path. The chip must time the instances with propagated
@@ -171,22 +180,23 @@ Checks on the views
      - script
      - compares
    * - check-models
-     - ``scripts/check_models.tcl``, one session per corner
-     - every arc of the corner's model, as the rule above has the chip use
-       it, with the block's own timing at that corner
+     - ``scripts/check_models.tcl``, one session per mode and corner
+     - every arc of the six models, as the rule above has the chip use
+       them, with the block's own timing in that mode at that corner
    * - check-pair
-     - ``scripts/abutted_pair.tcl``, slow and fast
-     - two abutted instances (``tests/abutted_pair/ldpcd_pair.v``) timed
-       from the model, the abstract and ``ldpcd_func.sdc``, against the port
-       budgets and across the ring link
+     - ``scripts/abutted_pair.tcl``, func and shift at slow and fast
+     - two abutted instances timed from the models of the mode, the
+       abstract and the mode's SDC, against the port budgets and across the
+       ring link, and in shift across the scan chain link
+       (``tests/abutted_pair/ldpcd_pair.v``, ``ldpcd_pair_shift.v``)
    * - check-row
      - ``scripts/row_of_four.py``
      - four instances placed from the abstract alone at its SIZE pitch
 
 ``check-models`` times the block from ``6_final.odb`` with the flow's own
 routed extraction of the corner (``5_3_eco_slow.spef``, ``5_3_eco.spef``,
-``5_3_eco_fast.spef``), the func constraints without drivers and loads and
-propagated clocks. It uses no intermediate file of ``flow/views.tcl``. Each
+``5_3_eco_fast.spef``), the constraints of the model's mode without drivers
+and loads and propagated clocks. It uses no intermediate file of ``flow/views.tcl``. Each
 port is set to zero delay from its clock and the clock uncertainty to zero,
 and every figure is read from the worst slack of the block's own paths:
 
@@ -209,10 +219,13 @@ The reset bounds are not referred to a clock, so the check removes them and
 times the resets by their recovery checks, as the model writes them. The
 nominal values are multiplied by the derates before the comparison. An arc
 fails if it differs by more than 5 % and more than 1 ps. A port with timed
-paths but no arc, or a path from an input to an output, fails too. The table
-is written to ``reports/check_models_<corner>.rpt``.
+paths against a clock but no arc of that kind for that clock, or a path from
+an input to an output, fails too. A port with neither arc nor timed path
+passes only if the timer holds it constant by case analysis, which the
+report states. That is scan_mode in both modes and scan_en in func. The table
+is written to ``reports/check_models_<mode>_<corner>.rpt``.
 
-``check-pair`` runs each command of ``ldpcd_func.sdc`` on the pair's ports.
+``check-pair`` runs each command of the mode's SDC on the pair's ports.
 A budget that the block counts from a register inside it
 (``-reference_pin``) counts from the mean of the model's clock tree paths,
 derated late for a ``-max`` delay and early for a ``-min`` delay, as the
@@ -227,7 +240,13 @@ fails on a negative slack in any group (the ring link, the ring ports, the
 LLR and decoded-output ports and scan for setup and hold, the resets for
 setup), on a group without a path, on an SDC command it does not handle and
 if the timer does not derate the link as the rule above states. It writes
-``reports/abutted_pair_<corner>.rpt``.
+``reports/abutted_pair_<mode>_<corner>.rpt``. In shift it times scan_en
+against each clock, the chain ports of each clock and the chain link of
+every chain (see Test mode). The bounds between the clocks, which the shift
+SDC sets on the block's own registers, have no path in the pair, because a
+model has no register-to-register path. The check leaves them out, lists
+them in the report and fails if any path of the pair is captured on the
+other clock.
 
 ``check-row`` reads only ``ldpcd.lef``. It fails if the abstract lacks the
 macro, SIZE, the OBS section, the OVERLAP outline with its notch, any
@@ -258,11 +277,152 @@ as their argument. Each makes one of the checks fail:
      - the easternmost VDD strap widened to the east edge
      - check-row, supply at each edge
    * - lib_arc_scaled.py
-     - dec_valid clock-to-output scaled by 1.1 in the slow model
+     - dec_valid clock-to-output scaled by 1.1 in the slow model, or with
+       ``--mode shift`` scan_en setup against ring_clk in the slow shift
+       model
      - check-models
+   * - lib_arc_removed.py
+     - every arc of scan_en removed from the slow shift model
+     - check-models, timed paths but no arc
    * - lib_ring_hold.py
-     - ring_in_valid hold raised by 1 ns in the fast model
-     - check-pair, ring link and ring input hold
+     - ring_in_valid hold raised by 1 ns in the fast model, or with
+       ``--mode shift`` scan_in[0] hold in the fast shift model
+     - check-pair, ring link and ring input hold, or chain link and scan
+       input hold
    * - sdc_ring_budget.py
      - ring output budget raised from 16 to 37 ns
      - check-pair, ring output setup
+
+Test mode
+---------
+
+The block has full scan. Every flop except the eight SRAMs' arrays is a scan
+flop (sg13g2_sdfrbpq), stitched into nine chains that each stay on one
+clock. The chip's test program reaches the four instances through their scan
+ports, which the chip wires to its own test pins or chains from one instance
+to the next.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chain
+     - scan_in, scan_out
+     - clock
+     - flops
+   * - 0 to 7
+     - scan_in[0..7], scan_out[0..7]
+     - core_clk, rising edge
+     - 433 to 435 each (435, 433, 433, 435, 433, 434, 433, 433)
+   * - 8
+     - scan_in[8], scan_out[8]
+     - ring_clk, rising edge
+     - 878
+
+A load takes 878 shift cycles, set by the ring chain, and the core chains
+are padded at their scan_in end. The chain description
+``ldpcd_scan_chains.txt`` lists every chain with its ports, clock, edge,
+length and flops in shift order. Each chain begins with a line
+``chain <index> <scan input> <scan output> <clock> <edge> <length>`` (for
+example ``chain 8 scan_in[8] scan_out[8] ring_clk rise 878``), followed by
+one line ``<position> <instance>`` per flop. Position 0 is loaded from the
+scan input and the last position drives the scan output. Instances are
+named as in ``ldpcd.v``, an escaped identifier without its backslash.
+Comment lines start with ``#``.
+
+``scripts/scan_chains.tcl`` writes the file from ``6_final.odb``. It traces
+each chain through the routed netlist, from the scan input through buffers
+to one SCD pin and from each flop's Q to the next, takes each flop's clock and
+edge from the timer, and fails if a chain mixes clocks, misses a scan flop or
+differs from the stitch report of the flow. ``scripts/scan_shift`` then
+simulates the final netlist with the chains as the file gives them. It shifts
+both clocks together and each clock alone, and after every edge it compares
+each listed flop's Q and each scan output with a model of the chains that
+moves only on the listed clock and edge. A wrong order, clock, edge, port or
+length therefore fails.
+
+Test sequence
+~~~~~~~~~~~~~
+
+1. Stop both clocks. Set scan_mode high and keep it high for the whole test.
+   The reset synchronizers then pass core_rst_n and ring_rst_n straight to
+   every flop with an asynchronous reset, so the tester controls reset.
+2. Pulse core_rst_n and ring_rst_n low and release them, with the clocks
+   stopped. Keep both high while the chains shift and capture, and change
+   them only with the clocks stopped.
+3. Set scan_en high and shift: core_clk and ring_clk pulse together at up to
+   25 MHz (40 ns). Every clock gate is open, because scan_en is its test
+   enable, so every flop shifts at each rising edge.
+4. Set scan_en low and give one capture pulse on both clocks in the same
+   40 ns tester cycle. Each clock gate now follows its functional enable, as
+   loaded by the shift, so a gated register captures only if its enable is
+   high. The paths between the two clocks are bounded at 7.142 ns, so a
+   capture across them is safe in one cycle.
+5. Set scan_en high again and unload while the next pattern is loaded.
+
+scan_en must change no earlier than the rising clock edge at the block's
+registers and settle within 16 ns after it, against core_clk for the
+core_clk registers and against ring_clk for the ring_clk ones. The shift
+constraints time exactly this (0 to 16 ns from each clock's mean arrival,
+see the specification's Clocks, resets and modes), at the slow corner for
+setup and at slow and fast for hold.
+
+Models in test mode
+~~~~~~~~~~~~~~~~~~~
+
+In test mode the chip times the instances with the shift models
+(``ldpcd_shift_slow.lib``, ``ldpcd_shift_typ.lib``, ``ldpcd_shift_fast.lib``)
+and the block's ``ldpcd_shift.sdc``; in functional use it takes the func
+models (``ldpcd_slow.lib`` and the others) and ``ldpcd_func.sdc``. The shift
+models hold the block with scan_mode high and both clocks at 40 ns. They
+have setup and hold arcs for scan_en against core_clk and against ring_clk,
+for scan_in[0..7] against core_clk and scan_in[8] against ring_clk, the
+clock-to-output arcs of scan_out, and the functional ports at the shift
+clocks. scan_mode has no arc in either model, because it is constant in both
+modes; it switches only between tests, with the clocks stopped. In the func
+models the scan ports carry the LLR budget of 2.5 ns, which is no test
+timing.
+
+Chaining instances
+~~~~~~~~~~~~~~~~~~
+
+The scan ports sit on the south edge on Metal2, scan_in[i] at
+x = 729.6 + 4.8i um and scan_out[i] at x = 772.8 + 4.8i um. The chip can
+join each chain of one instance to the same chain of its east neighbour.
+``check-pair`` times that link in shift with these assumptions:
+
+* a chip wire from the west instance's scan_out[i] to the east instance's
+  scan_in[i], 1,636.8 um long (Manhattan, straight along the south edge),
+  with the platform's signal wire RC (2.07 ohm and 0.173 fF per um, so
+  3.39 kohm and 0.283 pF, capacitance scaled by 1.12 at slow and 0.88 at
+  fast as in the block's SPEF), and no buffer,
+* 0.3 ns of core clock skew between the core_clk pins of the two
+  instances, added to the uncertainty on the link only, as for the ring
+  clock. The chip team must confirm this figure, which is our assumption.
+
+On release 1.1's models the link holds by 0.536 ns (core chains) and
+0.595 ns (ring chain) at the fast corner, 0.836 and 0.895 ns without the
+skew, and setup has more than 34 ns to spare at the slow corner. The
+unbuffered wire is at the edge of the models, though. Its slew at the east
+scan_in is 2.25 ns at the slow corner against the kit's limit of 2.507 ns,
+and its load on scan_out is 0.321 pF, past the model's table (0.300 pF),
+so the timer extrapolates. We recommend a buffer on the chip wire. A link
+that runs round the notch of the west instance is longer than assumed here.
+
+What scan does not reach
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The eight SRAMs lie outside the chains, and the wrappers tie their BIST
+  ports off, so the block gives no memory test. Their input registers
+  (enables, addresses, write data) and output registers (read data) are in
+  the chains, so scan tests the logic up to the SRAM pins and from the read
+  data registers on. The SRAMs are clocked during shift and written with
+  whatever the chains hold, so their contents do not survive a test, and a
+  read and a write of one address, which the block never makes in
+  functional use, can meet. Pattern generation must treat the SRAM outputs
+  as unknown.
+* The latches inside the clock gates are no scan cells. A gate is tested
+  through the registers it clocks.
+* With scan_mode high the reset synchronizers' own output is not used, so
+  the synchronized reset path is tested only in functional use. The
+  synchronizer flops are in the chains.
+* The clock trees are tested only by shifting.

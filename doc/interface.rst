@@ -151,7 +151,8 @@ Ports
      - chain outputs, as scan_in
 
 In functional use scan_en and scan_mode are held low. The scan chains are
-stitched by the flow; in the RTL scan_out is driven low.
+stitched by the flow; in the RTL scan_out is driven low. The test sequence is
+in the Elwha-LDPCD integration notes, Test mode.
 
 LLR input
 ---------

@@ -429,17 +429,54 @@ half-finished handshake survives the reset.
 
 Modes are ``func`` and ``shift``. The block has full scan, eight core chains
 and one ring chain, and its clock gates (sg13g2_slgcp_1 behind a wrapper) take
-scan_en as their test enable. Scan ports are declared in the RTL.
+scan_en as their test enable. Scan ports are declared in the RTL. The shift
+mode covers the whole scan test at 25 MHz, the shift cycles with scan_en high
+and the capture cycles with scan_en low. The layout flow uses a third set of
+constraints (``flow``) that leaves both test controls free.
+
+.. list-table:: Test controls in each mode
+   :header-rows: 1
+
+   * - port
+     - func
+     - shift
+     - flow
+   * - scan_mode
+     - 0 by case analysis. The reset synchronizers drive the resets.
+     - 1 by case analysis. Each reset port drives its domain's resets
+       directly, and the timer sees the bypass.
+     - free, 0 ns input delay against core_clk
+   * - scan_en
+     - 0 by case analysis. Every flop takes D, and each clock gate follows
+       its enable.
+     - Timed input, 0 to 16 ns after the mean clock arrival, against
+       core_clk at the core_clk registers and clock gates and against ring_clk
+       at the ring_clk ones. High, every flop takes SCD and every clock gate
+       is open. Low, the block captures as in func.
+     - free, 0 ns input delay against core_clk
+
+scan_en reaches 3,472 endpoints on core_clk and 907 on ring_clk, the SCE pins
+of the scan flops and of the clock gates. The tester drives it in the same
+40 ns cycle to both clocks' registers, and each clock comes from the tester
+on its own pin, so each register's budget counts from its own clock. The
+arrival given against the other clock also reaches it. In shift that
+path is timed for setup between the two 40 ns clocks and has no hold check,
+like every path between the clocks (exceptions 3 to 6 below).
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-The constraints set six path exceptions, the same six in both modes. They
+The constraints set six path exceptions, written once for both modes. They
 come in three pairs, and each pair replaces the timed paths by a bound of one
 core period (7.142 ns, measured without clock latency) and drops their hold
 or removal checks. The pairs cover the paths from the reset ports
 (``$resets`` is core_rst_n and ring_rst_n), from core_clk to ring_clk, and
-from ring_clk to core_clk. No multicycle path is set.
+from ring_clk to core_clk. In func the bounds between the clocks start at
+each clock (``$core_launch`` is ``[get_clocks core_clk]``). In shift they
+start at the clock's registers (``[all_registers -clock core_clk]``), so that
+scan_en's input delay against one clock is not bounded as a crossing at the
+other clock's registers, and the hold false paths also cover those scan_en
+endpoints. No multicycle path is set.
 
 .. list-table:: Path exceptions and their endpoints
    :header-rows: 1
@@ -452,24 +489,24 @@ from ring_clk to core_clk. No multicycle path is set.
    * - 1
      - ``set_max_delay 7.142 -ignore_clock_latency -from $resets``
      - 6
-     - 689
+     - 695
      - In func, RESET_B of the four reset synchronizer flops and the bypass
        input (A1) of the two reset synchronizer multiplexers. In shift,
-       RESET_B of every flop with an asynchronous reset, 209 in the core
-       domain and 480 in the ring domain.
+       RESET_B of every flop with an asynchronous reset (694) and one
+       buffer input.
    * - 2
      - ``set_false_path -hold -from $resets``
      - 4
-     - 689
+     - 694
      - The removal checks at the RESET_B pins of exception 1.
    * - 3
-     - ``set_max_delay 7.142 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]``
+     - ``set_max_delay 7.142 -ignore_clock_latency -from $core_launch -to [get_clocks ring_clk]``
      - 45
      - 45
      - D of the three ring-side synchronizer first stages and of the 42
        status snapshot registers.
    * - 4
-     - ``set_max_delay 7.142 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]``
+     - ``set_max_delay 7.142 -ignore_clock_latency -from $ring_launch -to [get_clocks core_clk]``
      - 401
      - 401
      - D of the three core-side synchronizer first stages, of the 397 shadow
@@ -477,29 +514,30 @@ from ring_clk to core_clk. No multicycle path is set.
    * - 5
      - ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]``
      - 45
-     - 45
-     - The endpoints of exception 3.
+     - 952
+     - The endpoints of exception 3, and in shift also the 907 SCE pins on
+       ring_clk, where scan_en arrives against core_clk.
    * - 6
      - ``set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]``
      - 401
-     - 401
-     - The endpoints of exception 4.
+     - 3,873
+     - The endpoints of exception 4, and in shift also the 3,472 SCE pins on
+       core_clk, where scan_en arrives against ring_clk.
 
-The counts were taken on the routed database of run r08 by
+The counts were taken on the routed database of release 1.1 by
 ``scripts/exception_endpoints.tcl``, which prints one line per exception and
 mode and fails when an exception in the constraints matches no endpoint.
-They will shift slightly with a new netlist. A bound counts the endpoints at
-which it sets the required time. A hold false path counts the endpoints whose
-hold or removal check it removes, found with the false paths held back. An
-endpoint under two exceptions counts for each, so the table adds up to 902
-endpoints in func (452 distinct) and 2,270 in shift (1,135 distinct), 3,172 in
-all.
+A bound counts the endpoints at which it sets the required time. A hold
+false path counts the endpoints whose hold or removal check it removes,
+found with the false paths held back. An endpoint under two exceptions
+counts for each, so the table adds up to 902 endpoints in func (452
+distinct) and 6,660 in shift (5,520 distinct), 7,562 in all.
 
-The sign-off figures give 10 exceptions and 3,174 excepted endpoints. We read
-the 10 as the six commands above and the four set_case_analysis commands of
-the mode control, which cover no endpoint. The figure of 3,174 equals our sum
-if exception 2 is also credited with the two multiplexer inputs in func,
-although they carry no hold check.
+The sign-off figures give 9 exceptions and 7,565 excepted endpoints. We read
+the 9 as the six commands above and the three set_case_analysis commands of
+the mode control, which cover no endpoint. The figure of 7,565 equals our
+sum if exception 2 is also credited with the three buffer and multiplexer
+inputs of exception 1, although they carry no hold check.
 
 .. list-table:: Endpoints of the clock domain crossings, all in u_config_crossing
    :header-rows: 1
@@ -584,9 +622,14 @@ Status snapshot (exceptions 3 and 5)
    again. The snapshot registers hold the snapshot fields of FRAMES,
    POSITIONS and STATUS (see Registers in the Elwha-LDPCD interface notes).
 
-In shift the crossings keep the same endpoints, because the flops' D checks
-do not depend on scan_en. No shift path crosses between the domains, since
-every chain stays within one clock.
+In shift the crossings keep the same D endpoints, because the flops' D
+checks do not depend on scan_en. No shift path crosses between the domains,
+since every chain stays within one clock. The scan_en arrivals that exceptions
+5 and 6 add in shift are no crossings of data. The tester gives scan_en
+against each clock, and each register's hold check against its own clock's
+budget stays (worst +0.198 ns at the fast corner on core_clk, +0.440 ns on
+ring_clk, release 1.1). The arrival against the other clock is timed for
+setup only, as a path between two 40 ns clocks.
 
 Floorplan
 ---------
