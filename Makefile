@@ -261,7 +261,7 @@ $(FLOW_BUILD)/reports/scan_shift.rpt: $(FLOW_BUILD)/6_final.gds $(SCAN_CHAINS) $
 # mode and corner runs in its own session, so they can be built in parallel.
 # ==============================================================================
 
-.PHONY: views check-models check-pair check-row
+.PHONY: views check-models check-pair check-row check-scan-en
 
 VIEWS_DIR := $(FLOW_BUILD)/views
 VIEWS_MODES := func shift
@@ -360,3 +360,14 @@ check-row: $(VIEWS_DIR)/ldpcd.lef
 	@python3 scripts/row_of_four.py $(VIEWS_DIR)/ldpcd.lef > $(FLOW_BUILD)/reports/row_of_four.rpt 2>&1; \
 		status=$$?; grep -E '^(FAIL|row_of_four)' $(FLOW_BUILD)/reports/row_of_four.rpt || tail -n 20 $(FLOW_BUILD)/reports/row_of_four.rpt; \
 		exit $$status
+
+# check-scan-en counts the scan_en endpoints of each clock in shift and their
+# worst slack, at each corner, on the final database.
+check-scan-en: $(VIEWS_FINAL)
+	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
+	@rm -f $(FLOW_BUILD)/reports/scan_en_timing.rpt
+	@for corner in $(VIEWS_CORNERS); do \
+		VIEW_CORNER=$$corner $(VIEWS_OPENROAD) scripts/scan_en_timing.tcl > $(FLOW_LOGS)/scan_en_timing_$$corner.log 2>&1 \
+			|| { grep -E '^Error' $(FLOW_LOGS)/scan_en_timing_$$corner.log; exit 1; }; \
+		grep -E '^scan_en_timing: ' $(FLOW_LOGS)/scan_en_timing_$$corner.log | tee -a $(FLOW_BUILD)/reports/scan_en_timing.rpt; \
+	done

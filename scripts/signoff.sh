@@ -36,6 +36,7 @@ step views make views NUM_CORES=8
 step models make check-models NUM_CORES=8
 step abutted_pair make check-pair NUM_CORES=8
 step row_of_four make check-row NUM_CORES=8
+step scan_en make check-scan-en NUM_CORES=8
 step proofs make proofs
 
 # SIGN-OFF
