@@ -6,8 +6,8 @@ the slow corner (setup) and at the fast corner (hold), in ns, from the flow's
 own reports at the stage reached; sign-off figures are marked as such. Area
 is the standard-cell area in um2 without fill. A run record (``rNN_*.rst``)
 gives the cause and the fix. ``place.png`` shows r04's placed block and
-``route.png`` r09c's routed block; ``r04/``, ``r08/`` and ``r09/`` hold report
-excerpts. ``make_stamps.rst`` records the check of the rebuild stamps.
+``route.png`` r09c's routed block; ``r04/``, ``r08/``, ``r09/`` and ``r12/``
+hold report excerpts. ``make_stamps.rst`` records the check of the rebuild stamps.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +134,14 @@ excerpts. ``make_stamps.rst`` records the check of the rebuild stamps.
      - 525,842 (sign-off)
      - SIGNOFF PASS from a clean checkout, every project check passed;
        the same layout as r09c
+   * - r12
+     - GDS, views, sign-off record
+     - +0.512 (sign-off)
+     - 0.00 (sign-off)
+     - +0.050 (sign-off)
+     - 0
+     - 0
+     - 525,842 (sign-off)
+     - release 1.1 constraints (scan_en timed in shift); the same layout as
+       r09c, shift models and chain description committed; the ``--record`` run
+       was cut off by a machine restart before its verdict

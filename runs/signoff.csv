@@ -4,13 +4,13 @@ ldpcd,bench_cycles_per_position,2121
 ldpcd,cell_area_um2,525842
 ldpcd,core_area_um2,2.51595e+06
 ldpcd,die_area_um2,2.5872e+06
-ldpcd,excepted_endpoints,3186
-ldpcd,exceptions,10
+ldpcd,excepted_endpoints,7565
+ldpcd,exceptions,9
 ldpcd,hold_slack_ns,0.049983
 ldpcd,max_delays_ns,7.142
 ldpcd,period_ns,7.142
 ldpcd,power_mw,67.4029
 ldpcd,setup_slack_ns,0.511651
 ldpcd,synth_cells,20451
-ldpcd,timed_endpoints,20073
+ldpcd,timed_endpoints,24452
 ldpcd,wire_length_um,1.6478e+06
