@@ -6,8 +6,8 @@ the slow corner (setup) and at the fast corner (hold), in ns, from the flow's
 own reports at the stage reached; sign-off figures are marked as such. Area
 is the standard-cell area in um2 without fill. A run record (``rNN_*.rst``)
 gives the cause and the fix. ``place.png`` shows r04's placed block and
-``route.png`` r09c's routed block; ``r04/``, ``r08/``, ``r09/`` and ``r12/``
-hold report excerpts. ``make_stamps.rst`` records the check of the rebuild stamps.
+``route.png`` r09c's routed block (r11 and r12 rebuilt that layout);
+``r04/``, ``r08/``, ``r09/``, ``r12/`` and ``r13/`` hold report excerpts. ``make_stamps.rst`` records the check of the rebuild stamps.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +145,13 @@ hold report excerpts. ``make_stamps.rst`` records the check of the rebuild stamp
      - release 1.1 constraints (scan_en timed in shift); the same layout as
        r09c, shift models and chain description committed; the ``--record`` run
        was cut off by a machine restart before its verdict
+   * - r13
+     - GDS, views, sign-off
+     - +0.512 (sign-off)
+     - 0.00 (sign-off)
+     - +0.050 (sign-off)
+     - 0
+     - 0
+     - 525,842 (sign-off)
+     - release 1.1: SIGNOFF PASS from a clean checkout of 4e1acd8, every
+       project check passed; figures equal to the recorded ones

@@ -12,42 +12,89 @@ strap pins.
 
 ## Status
 
-The block is signed off by run r11: one `make signoff` from a clean
-checkout of commit dffd2c0 with an empty build folder, at 8 threads. The
-sign-off command printed `SIGNOFF PASS ldpcd`, and every project check
-passed. Nothing is open, so there is no `signoff/pending` list. The table gives each target
-against the measured figure and the run that gave it; the runs are in
+The block is signed off by run r13 (release 1.1): one `make signoff` from a
+clean checkout of commit 4e1acd8 with an empty build folder, at 8 threads.
+The sign-off command printed `SIGNOFF PASS ldpcd`, every project check
+passed, and `signoff run --release` on r13's build folder passed as well.
+Nothing is open, so there is no `signoff/pending` list. The table gives each
+target against the measured figure and the run that gave it; the runs are in
 `runs/README.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles per iteration | <= 528 | 524 | r11, signoff bench `workload` |
-| cycles per decided position | <= 2,150 | 2,121 | r11, signoff bench `workload` |
-| setup, slow corner, 5% OCV, both modes | >= 0 at 7.142 ns | +0.512 ns | r11, signoff `slack` |
-| hold, every corner | >= 0 | +0.050 ns | r11, signoff `slack` |
-| core clock insertion delay, slow | <= 2.7 ns | 2.326 ns (own script, macros counted) | r11, `scripts/clock_report.tcl` |
-| core clock skew, macros counted | <= 0.6 ns | 0.341 ns | r11, `scripts/clock_report.tcl` |
-| SRAM clock pin to its own registers | <= 0.15 ns | 0.075 ns worst; every SRAM input from its own wrapper | r11, `scripts/clock_report.tcl` |
-| starting utilization | 53% of the notched core, within one point | 53.2% | r11, `scripts/check_floorplan.tcl` on the placed database |
-| die area | <= 2,600,000 um2 | 2,587,200 um2 (1,680 x 1,540 um) | r11, signoff `goals` |
-| IR drop, supply at the TopMetal2 crossings | <= 3% per rail | 0.10% (1.26 mV at 67.4 mW) | r11, signoff `ir` |
-| slew, capacitance, fanout | Liberty limits | pass | r11, signoff `electrical` |
-| DRC, LVS, antennas | clean | pass | r11, signoff `drc`, `lvs`, `antenna` |
-| bench, coverage, mutants, gate simulation, equivalence | pass | pass; lines 100%, branches 99.8%, mutants 100% and 90% | r11 |
-| scan shift through every chain | pass | 9 chains, no mismatch | r11, `scripts/scan_shift` |
-| four-state reset | no unknown control output | pass | r11, `tests/reset_x/run.sh` |
-| Liberty port arcs against the block | within 5%, three corners | worst 0.08% slow, 0.05% typ, 0.49% fast | r11, `scripts/check_models.tcl` |
-| two abutted instances from the views | ring and port budgets met | pass; ring link setup +31.7 ns, hold +0.38 ns (fast) | r11, `scripts/abutted_pair.tcl` |
-| four instances in a row from the LEF | pins meet, nothing enters a neighbour or the notch | 78 of 78 items | r11, `scripts/row_of_four.py` |
+| cycles per iteration | <= 528 | 524 | r13, signoff bench `workload` |
+| cycles per decided position | <= 2,150 | 2,121 | r13, signoff bench `workload` |
+| setup, slow corner, 5% OCV, both modes | >= 0 at 7.142 ns (func), 40 ns (shift) | +0.512 ns | r13, signoff `slack` |
+| hold, every corner | >= 0 | +0.050 ns | r13, signoff `slack` |
+| core clock insertion delay, slow | <= 2.7 ns | 2.326 ns (own script, macros counted) | r13, `scripts/clock_report.tcl` |
+| core clock skew, macros counted | <= 0.6 ns | 0.341 ns | r13, `scripts/clock_report.tcl` |
+| SRAM clock pin to its own registers | <= 0.15 ns | 0.075 ns worst; every SRAM input from its own wrapper | r13, `scripts/clock_report.tcl` |
+| starting utilization | 53% of the notched core, within one point | 53.2% | r13, `scripts/check_floorplan.tcl` on the placed database |
+| die area | <= 2,600,000 um2 | 2,587,200 um2 (1,680 x 1,540 um) | r13, signoff `goals` |
+| IR drop, supply at the TopMetal2 crossings | <= 3% per rail | 0.10% (1.26 mV at 67.4 mW) | r13, signoff `ir` |
+| slew, capacitance, fanout | Liberty limits | pass | r13, signoff `electrical` |
+| DRC, LVS, antennas | clean | pass | r13, signoff `drc`, `lvs`, `antenna` |
+| bench, coverage, mutants, gate simulation, equivalence | pass | pass; lines 100%, branches 99.8%, mutants 100% and 90% | r13 |
+| scan shift through every chain, from the delivered chain description | pass | 9 chains, 4,347 flops, no mismatch | r13, `scripts/scan_shift` |
+| four-state reset | no unknown control output | pass | r13, `tests/reset_x/run.sh` |
+| Liberty port arcs against the block, func and shift models | within 5%, three corners | worst 0.08% slow, 0.05% typ, 0.49% fast in both modes | r13, `scripts/check_models.tcl` |
+| scan_en in shift, 16 ns budget against each clock | setup and hold >= 0, slow and fast | 4,379 endpoints; setup +17.986 ns (slow), hold +0.198 ns (fast) | r13, `scripts/scan_en_timing.tcl` |
+| two abutted instances from the views | ring and port budgets met | pass; ring link setup +31.7 ns, hold +0.38 ns (fast) | r13, `scripts/abutted_pair.tcl` |
+| two abutted instances in shift, from the shift models | scan budgets met, chain link holds at fast | pass; chain link hold +0.536 ns with 0.3 ns of core_clk skew | r13, `scripts/abutted_pair.tcl` |
+| four instances in a row from the LEF | pins meet, nothing enters a neighbour or the notch | 78 of 78 items | r13, `scripts/row_of_four.py` |
 
-Release 1.0 is the database of run r11 and the hand-off views in `views/`.
-`signoff run --release` on the closure database r09c gave `SIGNOFF PASS
-ldpcd: 32 passed`, with the planted faults of the project's own checks and
-the comparison of the committed views. r11 rebuilt that database exactly:
-the same DEF and netlist, no difference in the GDS by strmcmp, and the same
-views. Synthesis gives 20,451 cells (19,090 logic cells), against
-the plan's corrected estimate of about 20,000; nothing was added to reach a
-size.
+Synthesis gives 20,451 cells (19,090 logic cells), against the plan's
+corrected estimate of about 20,000; nothing was added to reach a size.
+
+## Releases
+
+### Release 1.1
+
+Release 1.1 is commit 4e1acd8, the database of run r13 and the hand-off views
+in `views/`. The figures above come from r13 at that commit. Release 1.0
+gave the chip no way to time or test the four instances in scan test; 1.1
+adds that, and changes neither the RTL, nor the functional constraints, nor
+the layout:
+
+- Shift constraints. In `shift` only scan_mode is held at 1 by case
+  analysis. scan_en is a timed input with the 16 ns budget of the scan
+  ports, against core_clk and against ring_clk, since the tester gives it to
+  the registers of both clocks in one 40 ns cycle, each clock from its own
+  pin. The switch between shift and capture is now timed at 4,379
+  endpoints, setup at slow and hold at slow and fast; release 1.0 timed
+  none of them. Run r12 records the three forms that were tried.
+- Test-mode models. `make views` also writes `ldpcd_shift_{slow,typ,fast}.lib`
+  from the shift constraints, one corner a session, with arcs for scan_en,
+  scan_in, scan_out and the functional ports at the 40 ns shift clocks.
+  `scripts/check_models.tcl` compares all six models with the block's own
+  timing, and fails on a port that has a timed path and no arc.
+- Chain description. `views/ldpcd_scan_chains.txt` gives each of the nine
+  chains with its ports, clock, edge, length and flops in shift order. It is
+  traced from the final database, compared with the committed copy by
+  sign-off, and `scripts/scan_shift` simulates the chains as this file gives
+  them.
+- Checks. `make check-pair` also times two abutted instances in shift from
+  the shift models, with a chain link from one instance's scan_out to the
+  next one's scan_in; `make check-scan-en` times scan_en at every corner.
+  Planted faults cover a shift model arc that is scaled or missing, a chain
+  link hold miss and a bypassed scan flop.
+- Documents. The specification's timing section gives scan_en and scan_mode
+  per mode and the exception table recounted on the release database; the
+  integration notes have a Test mode section (tester sequence, chains,
+  models per mode, what scan does not reach, including that the block gives
+  no memory test).
+
+The delivered `ldpcd_shift.sdc` grew from 47 KB to 328 KB, because the
+bounds between the clocks in shift list their registers one by one.
+
+### Release 1.0
+
+Release 1.0 is commit d1f74bd, the database of run r11 (which rebuilt the
+closure database r09c exactly) and the views committed there.
+`signoff run --release` on r09c gave `SIGNOFF PASS ldpcd: 32 passed`. It
+stays buildable from that commit with `make signoff`; it was not rebuilt for
+release 1.1, but r12 and r13 rebuilt its layout from release 1.1's
+constraints (run record r12).
 
 ## RTL freeze
 
@@ -74,7 +121,7 @@ report, a review or a failing test. Changes since the freeze:
 | signoff/ | sign-off configuration, drop sources, locked limits, open items |
 | scripts/ | own checks, the CI driver and the sign-off driver |
 | runs/ | table of runs, run records, layout picture and report excerpts |
-| views/ | hand-off LEF and Liberty (slow, typical, fast), generated by `make views` from the final database and compared with each rebuild by sign-off |
+| views/ | hand-off LEF, Liberty for func and shift (slow, typical, fast) and the scan chain description, generated by `make views` from the final database and compared with each rebuild by sign-off |
 
 ## Tools
 
@@ -98,10 +145,12 @@ project's own checks: scan shift through every chain, four-state reset,
 clock tree figures and each SRAM's own input registers, the floorplan on the
 placed and on the final database, the hand-off views with the comparison of
 their Liberty arcs against the block's own timing, two abutted instances
-timed from the views, four instances placed in a row from the LEF, and the
-reset mutant proofs. It takes about three hours and runs outside CI.
-`make views` alone builds the hand-off views (GDS, LEF, Liberty and SPEF at
-three corners, netlist, SDC by mode, pin order) from the final database; the
+timed from the views in func and in shift, scan_en timed in shift at every
+corner, four instances placed in a row from the LEF, and the reset mutant
+proofs. It takes about three hours and runs outside CI.
+`make views` alone builds the hand-off views (GDS, LEF, Liberty for each
+mode and SPEF at three corners, netlist, SDC by mode, pin order, scan chain
+description) from the final database; the
 integration notes describe them. `make proofs` proves the two mutants that no
 bench run can kill equivalent to the RTL (tb/README.rst, Surviving mutants).
 
