@@ -284,6 +284,10 @@ as their argument. Each makes one of the checks fail:
    * - lib_arc_removed.py
      - every arc of scan_en removed from the slow shift model
      - check-models, timed paths but no arc
+   * - lib_load_range.py
+     - scan_out[0] load tables of the slow shift model cut to their first
+       four loads (up to 0.0648 pF)
+     - check-pair, chain link load on scan_out[0]
    * - lib_ring_hold.py
      - ring_in_valid hold raised by 1 ns in the fast model, or with
        ``--mode shift`` scan_in[0] hold in the fast shift model
@@ -387,26 +391,77 @@ Chaining instances
 
 The scan ports sit on the south edge on Metal2, scan_in[i] at
 x = 729.6 + 4.8i um and scan_out[i] at x = 772.8 + 4.8i um. The chip can
-join each chain of one instance to the same chain of its east neighbour.
-``check-pair`` times that link in shift with these assumptions:
+join each chain of one instance to the same chain of its east neighbour, but
+not with a plain wire. A straight wire between the pins would cross the west
+instance's notch, where the chip's SRAM stands. At 1,636.8 um it would also
+load the block's weak scan_out driver with 0.321 pF at the slow corner, past
+the model's output table (0.300 pF), and reach the east scan_in with a slew
+of 2.25 ns against the kit's limit of 2.507 ns. For every chain the chip
+must provide:
 
-* a chip wire from the west instance's scan_out[i] to the east instance's
-  scan_in[i], 1,636.8 um long (Manhattan, straight along the south edge),
-  with the platform's signal wire RC (2.07 ohm and 0.173 fF per um, so
-  3.39 kohm and 0.283 pF, capacitance scaled by 1.12 at slow and 0.88 at
-  fast as in the block's SPEF), and no buffer,
-* 0.3 ns of core clock skew between the core_clk pins of the two
-  instances, added to the uncertainty on the link only, as for the ring
-  clock. The chip team must confirm this figure, which is our assumption.
+* one sg13g2_buf_4 in the chip's area south of the row, 10 um below the
+  row's south edge and below the west edge of the west instance's notch
+  (x = 1,260 um from that instance's south-west corner),
+* a wire from scan_out[i] to the buffer input of at most 497.2 um, and one
+  from the buffer output to the east instance's scan_in[i] of at most
+  1,198.0 um, both outside the two instances and the notch,
+* no more than 0.3 ns of skew between the core_clk pins of the two
+  instances. This is our assumption, which the chip team must confirm.
 
-On release 1.1's models the link holds by 0.536 ns (core chains) and
-0.595 ns (ring chain) at the fast corner, 0.836 and 0.895 ns without the
-skew, and setup has more than 34 ns to spare at the slow corner. The
-unbuffered wire is at the edge of the models, though. Its slew at the east
-scan_in is 2.25 ns at the slow corner against the kit's limit of 2.507 ns,
-and its load on scan_out is 0.321 pF, past the model's table (0.300 pF),
-so the timer extrapolates. We recommend a buffer on the chip wire. A link
-that runs round the notch of the west instance is longer than assumed here.
+We place the buffer at the notch because the block's scan_out drives best
+into a short wire and the buffer can take the longer one, which leaves about
+equal slews on both sides. The two lengths are those of chain 0 (scan_out
+side) and chain 8 (scan_in side) on this route. Another cell or position
+must be timed again in ``scripts/abutted_pair.tcl``.
+
+``check-pair`` times exactly this link in shift. It takes the pin positions,
+the pitch and the notch (the OVERLAP outline) from the abstract and stops if
+the route enters either instance or the notch. It inserts the buffer from
+the kit's Liberty at the corner timed, gives both wires the platform's
+signal wire RC (2.07 ohm and 0.173 fF per um, capacitance scaled by 1.12 at
+slow and 0.88 at fast as in the block's SPEF) and adds the core clock skew
+to the uncertainty on the link only, as for the ring clock. Besides a
+negative setup or hold slack, it fails on
+
+* a slew above the kit's max_transition, or a limit of the model
+  or the buffer cell where they give one, at scan_out, at the buffer input
+  and output, or at the east scan_in,
+* a load on scan_out past the largest load of the model's output tables
+  for that pin, or past a max_capacitance of the model,
+* a load on the buffer output past its max_capacitance (1.2 pF).
+
+The figures below come from ``check-pair`` in run r14 on release 1.1's views. The
+buffered link is faster than the plain wire, so its hold slack at the fast
+corner is smaller than the plain wire's 0.536 ns (core chains), but it
+keeps 0.4 ns with the skew.
+
+.. list-table:: Chain link with the buffer
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - worst slew
+     - 0.651 ns, buffer input of chain 0
+     - 0.394 ns, east scan_in[8]
+   * - load on scan_out, largest
+     - 0.101 pF
+     - 0.081 pF
+   * - load on the buffer output, largest
+     - 0.236 pF
+     - 0.186 pF
+   * - delay from scan_out to the east scan_in, derated
+     - 0.66 to 0.85 ns
+     - 0.32 to 0.40 ns
+   * - setup slack, core and ring chains
+     - 35.375 and 35.609 ns
+     - 37.883 and 37.534 ns
+   * - hold slack with the skew, core and ring chains
+     - 1.492 and 1.831 ns
+     - 0.406 and 0.463 ns
+   * - hold slack without skew, core and ring chains
+     - 1.792 and 2.131 ns
+     - 0.706 and 0.763 ns
 
 What scan does not reach
 ~~~~~~~~~~~~~~~~~~~~~~~~

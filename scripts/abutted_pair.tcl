@@ -55,12 +55,15 @@ read_liberty $model
 read_verilog $project_dir/tests/abutted_pair/$netlist.v
 link_design $netlist
 
-# CHAIN LINK WIRE
+# CHAIN LINK
 # In shift each chain runs from the west instance's scan_out[i] to the east
-# instance's scan_in[i] on a chip wire, with the east instance placed at the
-# west one's width. The wire is as long as the Manhattan distance between the
-# two pin centres and takes the platform's signal wire RC. Its capacitance is
-# scaled by corner as in the block's own SPEF, its resistance is not.
+# instance's scan_in[i], with the east instance placed at the west one's
+# width. A straight wire between the pin centres would run through both
+# instances and the west instance's notch, which holds the chip's SRAM, so
+# the link is routed in the chip's area south of the row and repeated there
+# by one kit buffer below the west edge of that notch. Both wires take the
+# platform's signal wire RC, with the capacitance scaled by corner as in the
+# block's own SPEF and the resistance not.
 set chain_clocks {core_clk {0 1 2 3 4 5 6 7} ring_clk {8}}
 set chain_lines {}
 if {$mode eq "shift"} {
@@ -73,58 +76,161 @@ if {$mode eq "shift"} {
     }
     set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 
+    # OUTLINE AND NOTCH
     set master [[ord::get_db] findMaster ldpcd]
     if {$master eq "NULL" || $master eq ""} {
         error "abutted_pair: no macro ldpcd in $view_dir/ldpcd.lef"
     }
     set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
     set pitch [expr {[$master getWidth] / double($micron)}]
-    proc pin_centre {master name micron} {
+    set height [expr {[$master getHeight] / double($micron)}]
+    set lef_file [open $view_dir/ldpcd.lef]
+    set lef_text [read $lef_file]
+    close $lef_file
+    if {![regexp {MACRO\s+ldpcd\s.*?LAYER\s+OVERLAP\s*;\s*POLYGON\s+([^;]+);} $lef_text -> outline]
+        || [llength $outline] % 2 != 0 || [llength $outline] < 8} {
+        error "abutted_pair: no OVERLAP outline of ldpcd in $view_dir/ldpcd.lef"
+    }
+    set corners [list "0 0" "$pitch 0" "$pitch $height" "0 $height"]
+    set vertices {}
+    set inner {}
+    foreach {x y} $outline {
+        if {![string is double -strict $x] || ![string is double -strict $y]
+            || $x < 0 || $x > $pitch || $y < 0 || $y > $height} {
+            error "abutted_pair: OVERLAP vertex $x $y lies outside the SIZE of ldpcd"
+        }
+        lappend vertices [list [expr {double($x)}] [expr {double($y)}]]
+        if {$x > 0 && $x < $pitch && $y > 0 && $y < $height} {
+            lappend inner [list $x $y]
+        }
+    }
+    set missing {}
+    foreach corner_point $corners {
+        lassign $corner_point x y
+        if {[lsearch -exact $vertices [list [expr {double($x)}] [expr {double($y)}]]] < 0} {
+            lappend missing $corner_point
+        }
+    }
+    if {[llength $missing] != 1 || [llength $inner] != 1} {
+        error "abutted_pair: the OVERLAP outline of ldpcd has no single corner notch: $outline"
+    }
+    lassign [lindex $missing 0] corner_x corner_y
+    lassign [lindex $inner 0] inner_x inner_y
+    set notch [list [expr {min($corner_x, $inner_x)}] [expr {min($corner_y, $inner_y)}] \
+                   [expr {max($corner_x, $inner_x)}] [expr {max($corner_y, $inner_y)}]]
+    set obstacles [list "the west notch" $notch \
+                       "the west instance" [list 0.0 0.0 $pitch $height] \
+                       "the east instance" [list $pitch 0.0 [expr {2 * $pitch}] $height]]
+
+    # An axis-parallel segment enters a box if it crosses its interior.
+    proc enters {segment box} {
+        lassign $segment x0 y0 x1 y1
+        lassign $box left bottom right top
+        if {$x0 == $x1} {
+            return [expr {$x0 > $left && $x0 < $right && min($y0, $y1) < $top && max($y0, $y1) > $bottom}]
+        }
+        return [expr {$y0 > $bottom && $y0 < $top && min($x0, $x1) < $right && max($x0, $x1) > $left}]
+    }
+
+    proc pin_box {master name micron} {
         set mterm [$master findMTerm $name]
         if {$mterm eq "NULL" || $mterm eq ""} {
             error "abutted_pair: no pin $name in the abstract"
         }
         set box [$mterm getBBox]
-        return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
-                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+        return [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMin] / double($micron)}] \
+                    [expr {[$box xMax] / double($micron)}] [expr {[$box yMax] / double($micron)}]]
+    }
+
+    # ROUTE AND BUFFER
+    # The buffer stands below the notch's west edge. The block's scan_out is
+    # weak, so it drives the shorter wire and the buffer the longer one, which
+    # leaves about equal slews on both sides.
+    set buffer_cell sg13g2_buf_4
+    set buffer_x [lindex $notch 0]
+    set channel 10.0 ;# um south of the row's south edge
+    set buffer_master [[ord::get_db] findMaster $buffer_cell]
+    if {$buffer_master eq "NULL" || $buffer_master eq ""} {
+        error "abutted_pair: no $buffer_cell in the platform's LEF"
+    }
+    set block [ord::get_db_block]
+    set east [$block findInst u_east]
+    set west_lengths {}
+    set east_lengths {}
+    dict for {clock bits} $chain_clocks {
+        foreach bit $bits {
+            lassign [pin_box $master "scan_out\[$bit\]" $micron] left bottom right
+            set out_x [expr {($left + $right) / 2.0}]
+            if {$bottom != 0} {
+                error "abutted_pair: scan_out\[$bit\] is not on the south edge"
+            }
+            lassign [pin_box $master "scan_in\[$bit\]" $micron] left bottom right
+            set in_x [expr {$pitch + ($left + $right) / 2.0}]
+            if {$bottom != 0} {
+                error "abutted_pair: scan_in\[$bit\] is not on the south edge"
+            }
+            if {$buffer_x <= $out_x || $buffer_x >= $in_x} {
+                error "abutted_pair: the buffer at x $buffer_x um is not between scan_out\[$bit\] and the east scan_in\[$bit\]"
+            }
+            set route [list [list $out_x 0.0 $out_x -$channel] [list $out_x -$channel $buffer_x -$channel] \
+                           [list $buffer_x -$channel $in_x -$channel] [list $in_x -$channel $in_x 0.0]]
+            foreach segment $route {
+                foreach {name box} $obstacles {
+                    if {[enters $segment $box]} {
+                        error "abutted_pair: the link of chain $bit enters $name"
+                    }
+                }
+            }
+            dict set west_lengths $bit [expr {$channel + $buffer_x - $out_x}]
+            dict set east_lengths $bit [expr {$in_x - $buffer_x + $channel}]
+
+            set link [$block findNet "scan_link\[$bit\]"]
+            set load [$east findITerm "scan_in\[$bit\]"]
+            if {$link eq "NULL" || $load eq "NULL" || [$load getNet] ne $link} {
+                error "abutted_pair: scan_link\[$bit\] does not join the instances in $netlist"
+            }
+            set buffer [odb::dbInst_create $block $buffer_master scan_buffer_$bit]
+            set repeated [odb::dbNet_create $block scan_repeated_$bit]
+            $load disconnect
+            [$buffer findITerm A] connect $link
+            [$buffer findITerm X] connect $repeated
+            $load connect $repeated
+        }
     }
 
     # Ten RC sections per wire, written as SPEF so that the delay calculator
     # reduces the line itself. Pin capacitances are left to the timer.
     set sections 10
+    proc spef_net {net driver load length} {
+        global wire_resistance wire_capacitance capacitance_scale sections
+        set resistance [expr {$wire_resistance * $length}]
+        set capacitance [expr {$wire_capacitance * $length * $capacitance_scale}]
+        set nodes [list $driver]
+        for {set node 1} {$node < $sections} {incr node} {
+            lappend nodes "$net:$node"
+        }
+        lappend nodes $load
+        set lines [list [format "*D_NET %s %.6f" $net $capacitance] "*CONN" "*I $driver O" "*I $load I" "*CAP"]
+        for {set index 0} {$index <= $sections} {incr index} {
+            set share [expr {$index == 0 || $index == $sections ? 0.5 : 1.0}]
+            lappend lines [format "%d %s %.6f" [expr {$index + 1}] [lindex $nodes $index] \
+                               [expr {$capacitance * $share / $sections}]]
+        }
+        lappend lines "*RES"
+        for {set index 0} {$index < $sections} {incr index} {
+            lappend lines [format "%d %s %s %.6f" [expr {$index + 1}] [lindex $nodes $index] \
+                               [lindex $nodes [expr {$index + 1}]] [expr {$resistance / $sections}]]
+        }
+        return [concat $lines {"*END" ""}]
+    }
     set spef_lines [list {*SPEF "ieee 1481-1999"} "*DESIGN \"$netlist\"" {*DATE ""} {*VENDOR ""} \
                         "*PROGRAM \"[file tail [info script]]\"" {*VERSION ""} \
                         {*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"} {*DIVIDER /} {*DELIMITER :} \
                         {*BUS_DELIMITER []} {*T_UNIT 1 NS} {*C_UNIT 1 PF} {*R_UNIT 1 KOHM} {*L_UNIT 1 HENRY} ""]
-    set lengths {}
-    dict for {clock bits} $chain_clocks {
-        foreach bit $bits {
-            lassign [pin_centre $master "scan_out\[$bit\]" $micron] west_x west_y
-            lassign [pin_centre $master "scan_in\[$bit\]" $micron] east_x east_y
-            set length [expr {abs($pitch + $east_x - $west_x) + abs($east_y - $west_y)}]
-            dict set lengths $bit $length
-            set resistance [expr {$wire_resistance * $length}]
-            set capacitance [expr {$wire_capacitance * $length * $capacitance_scale}]
-            set net "scan_link\[$bit\]"
-            set nodes [list "u_west:scan_out\[$bit\]"]
-            for {set node 1} {$node < $sections} {incr node} {
-                lappend nodes "$net:$node"
-            }
-            lappend nodes "u_east:scan_in\[$bit\]"
-            lappend spef_lines [format "*D_NET %s %.6f" $net $capacitance] "*CONN" \
-                "*I u_west:scan_out\[$bit\] O" "*I u_east:scan_in\[$bit\] I" "*CAP"
-            for {set index 0} {$index <= $sections} {incr index} {
-                set share [expr {$index == 0 || $index == $sections ? 0.5 : 1.0}]
-                lappend spef_lines [format "%d %s %.6f" [expr {$index + 1}] [lindex $nodes $index] \
-                                        [expr {$capacitance * $share / $sections}]]
-            }
-            lappend spef_lines "*RES"
-            for {set index 0} {$index < $sections} {incr index} {
-                lappend spef_lines [format "%d %s %s %.6f" [expr {$index + 1}] [lindex $nodes $index] \
-                                        [lindex $nodes [expr {$index + 1}]] [expr {$resistance / $sections}]]
-            }
-            lappend spef_lines "*END" ""
-        }
+    dict for {bit length} $west_lengths {
+        lappend spef_lines {*}[spef_net "scan_link\[$bit\]" "u_west:scan_out\[$bit\]" scan_buffer_$bit:A $length]
+        lappend spef_lines {*}[spef_net scan_repeated_$bit scan_buffer_$bit:X "u_east:scan_in\[$bit\]" \
+                                   [dict get $east_lengths $bit]]
     }
     set link_dir $build_dir/abutted_pair
     file mkdir $link_dir
@@ -133,28 +239,23 @@ if {$mode eq "shift"} {
     close $spef_file
     read_spef $link_dir/chain_link_$corner.spef
 
-    set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
-    set longest [tcl::mathfunc::max {*}[dict values $lengths]]
-    lappend chain_lines [format "chain wire: scan_out\[i\] to the east scan_in\[i\], %.1f to %.1f um Manhattan, pitch %.1f um" \
-                             $shortest $longest $pitch]
+    lappend chain_lines [format "chain wire: south of the row, %.1f um below its edge, clear of both instances and of the west notch (x %.1f to %.1f um, y %.1f to %.3f um)" \
+                             $channel {*}[lmap index {0 2 1 3} {lindex $notch $index}]]
+    foreach side {west east} {
+        set lengths [dict values [set ${side}_lengths]]
+        set longest($side) [tcl::mathfunc::max {*}$lengths]
+        set span($side) [format "%.1f to %.1f um" [tcl::mathfunc::min {*}$lengths] $longest($side)]
+    }
+    lappend chain_lines [format "chain wire: %s at x %.1f um, scan_out to buffer %s, buffer to east scan_in %s, pitch %.1f um" \
+                             $buffer_cell $buffer_x $span(west) $span(east) $pitch]
     lappend chain_lines [format "chain wire RC: %.4g kohm/um and %.4g pF/um (setRC.tcl, signal), capacitance x %.2f at %s" \
                              $wire_resistance $wire_capacitance $capacitance_scale $corner]
-    lappend chain_lines [format "chain wire: %.3f kohm and %.4f pF at %.1f um, distributed Elmore delay %.3f ns" \
-                             [expr {$wire_resistance * $longest}] [expr {$wire_capacitance * $longest * $capacitance_scale}] \
-                             $longest [expr {0.5 * $wire_resistance * $wire_capacitance * $capacitance_scale * $longest * $longest}]]
-
-    # The model's output tables end at their largest load, beyond which the
-    # timer extrapolates.
-    if {![regexp {lu_table_template\s*\(\s*\w+\s*\)\s*\{[^\}]*?variable_1\s*:\s*total_output_net_capacitance;[^\}]*?index_1\s*\(\s*"([^"]+)"} \
-              $model_text -> load_index]} {
-        error "abutted_pair: no output load table in $model"
+    foreach side {west east} label {"scan_out side" "scan_in side"} {
+        lappend chain_lines [format "chain wire, %s: %.3f kohm and %.4f pF at %.1f um, distributed Elmore delay %.3f ns" \
+                                 $label [expr {$wire_resistance * $longest($side)}] \
+                                 [expr {$wire_capacitance * $longest($side) * $capacitance_scale}] $longest($side) \
+                                 [expr {0.5 * $wire_resistance * $wire_capacitance * $capacitance_scale * $longest($side) ** 2}]]
     }
-    set largest_load [tcl::mathfunc::max {*}[split [string map {" " ""} $load_index] ,]]
-    set pin_load [get_property [get_lib_pins "$library/ldpcd/scan_in\[0\]"] capacitance]
-    set link_load [expr {$wire_capacitance * $longest * $capacitance_scale + $pin_load}]
-    lappend chain_lines [format "chain wire load on scan_out: %.4f pF with the scan_in pin, model tables up to %.4f pF%s" \
-                             $link_load $largest_load [expr {$link_load > $largest_load ? ", extrapolated" : ""}]]
-    puts [join $chain_lines "\n"]
 }
 
 # DELIVERED CONSTRAINTS
@@ -626,16 +727,189 @@ if {[llength $block_exceptions] > 0} {
     }
 }
 
-# CHAIN LINK SLEW
+# CHAIN LINK LIMITS
+# Every pin of the link is held to the kit's max_transition, which also binds
+# the block's own cells behind scan_out and scan_in, and to a limit of the
+# model or the buffer where they give one. The load on scan_out must stay
+# within the model's output tables, past whose largest load the timer
+# extrapolates.
+proc liberty_group {text kind name} {
+    set pattern "(?:^|\\s)$kind\\s*\\(\\s*\"?[regsub -all {[][\\.]} $name {\\&}]\"?\\s*\\)\\s*"
+    if {![regexp -indices $pattern $text found]} {
+        return ""
+    }
+    set depth 0
+    set start [expr {[lindex $found 1] + 1}]
+    if {[string index $text $start] ne "\{"} {
+        return ""
+    }
+    for {set index $start} {$index < [string length $text]} {incr index} {
+        set character [string index $text $index]
+        if {$character eq "\{"} {
+            incr depth
+        } elseif {$character eq "\}"} {
+            incr depth -1
+            if {$depth == 0} {
+                return [string range $text [expr {$start + 1}] [expr {$index - 1}]]
+            }
+        }
+    }
+    error "abutted_pair: $kind $name has no closing brace"
+}
+
+# Returns an attribute of the group itself, not of the groups inside it.
+proc liberty_attribute {group name} {
+    while {[regsub -all {\{[^{}]*\}} $group "" group]} {}
+    if {[regexp "(?:^|\[\\s;\])$name\\s*:\\s*(\[-+0-9.eE\]+)\\s*;" $group -> value]} {
+        return $value
+    }
+    return ""
+}
+
+proc library_default {text name} {
+    if {[regexp "default_$name\\s*:\\s*(\[-+0-9.eE\]+)\\s*;" $text -> value]} {
+        return $value
+    }
+    return ""
+}
+
+proc tighter {limit source value value_source} {
+    if {$value ne "" && ($limit eq "" || $value < $limit)} {
+        return [list $value $value_source]
+    }
+    return [list $limit $source]
+}
+
 set slew_lines {}
 if {$mode eq "shift"} {
-    foreach pin [get_pins [chain_bits u_east/scan_in $all_bits]] {
-        set slew [get_property $pin slew_max]
-        if {![string is double -strict $slew]} {
-            error "abutted_pair: no slew at [get_full_name $pin]"
-        }
-        lappend slew_lines [format "%s slew %.3f ns" [get_full_name $pin] $slew]
+    set kit_file [open $platform_dir/lib/sg13g2_stdcell_[dict get $stdcell_corners $corner].lib]
+    set kit_text [read $kit_file]
+    close $kit_file
+    set kit_slew [library_default $kit_text max_transition]
+    set kit_load [library_default $kit_text max_capacitance]
+    set buffer_group [liberty_group $kit_text cell $buffer_cell]
+    if {$kit_slew eq "" || $buffer_group eq ""} {
+        error "abutted_pair: no default_max_transition or no $buffer_cell in the kit's Liberty"
     }
+    set model_cell [liberty_group $model_text cell ldpcd]
+    set model_slew [library_default $model_text max_transition]
+    set model_load [library_default $model_text max_capacitance]
+
+    set pin_limits {}
+    foreach name {A X} {
+        set group [liberty_group $buffer_group pin $name]
+        if {$group eq ""} {
+            error "abutted_pair: no pin $name of $buffer_cell in the kit's Liberty"
+        }
+        dict set pin_limits $name [tighter $kit_slew "kit" [liberty_attribute $group max_transition] "$buffer_cell $name"]
+    }
+    set buffer_load [liberty_attribute [liberty_group $buffer_group pin X] max_capacitance]
+    if {$buffer_load eq ""} {
+        set buffer_load $kit_load
+    }
+
+    set worst_slew {}
+    set worst_load {}
+    set worst_buffer_load {}
+    set link_delays {}
+    dict for {clock bits} $chain_clocks {
+        set label "chain link, [string map {_clk {}} $clock]"
+        foreach bit $bits {
+            set out_group [liberty_group $model_cell pin "scan_out\[$bit\]"]
+            set in_group [liberty_group $model_cell pin "scan_in\[$bit\]"]
+            if {$out_group eq "" || $in_group eq ""} {
+                error "abutted_pair: no pin scan_out\[$bit\] or scan_in\[$bit\] in $model"
+            }
+            set limits {}
+            foreach {pin group} [list "u_west/scan_out\[$bit\]" $out_group "u_east/scan_in\[$bit\]" $in_group] {
+                lassign [tighter $kit_slew "kit" $model_slew "model"] limit source
+                dict set limits $pin [tighter $limit $source [liberty_attribute $group max_transition] "model pin"]
+            }
+            dict set limits scan_buffer_$bit/A [dict get $pin_limits A]
+            dict set limits scan_buffer_$bit/X [dict get $pin_limits X]
+
+            set slews {}
+            foreach name [list "u_west/scan_out\[$bit\]" scan_buffer_$bit/A scan_buffer_$bit/X "u_east/scan_in\[$bit\]"] {
+                set slew [get_property [get_pins $name] slew_max]
+                if {![string is double -strict $slew]} {
+                    error "abutted_pair: no slew at $name"
+                }
+                lassign [dict get $limits $name] limit source
+                lappend slews [format %.3f $slew]
+                if {$worst_slew eq "" || $slew - $limit > [lindex $worst_slew 0] - [lindex $worst_slew 2]} {
+                    set worst_slew [list $slew $name $limit $source]
+                }
+                if {$slew > $limit} {
+                    lappend failures [format "%s slew at %s %.3f ns, limit %.3f ns (%s)" $label $name $slew $limit $source]
+                }
+            }
+
+            # The smallest of the largest loads of the pin's own tables, or
+            # the template's if they give none.
+            set largest {}
+            foreach {-> index} [regexp -all -inline {index_1\s*\(\s*"([^"]+)"\s*\)} $out_group] {
+                lappend largest [tcl::mathfunc::max {*}[split [string map {" " ""} $index] ,]]
+            }
+            if {[llength $largest] == 0} {
+                if {![regexp {lu_table_template\s*\(\s*\w+\s*\)\s*\{[^\}]*?variable_1\s*:\s*total_output_net_capacitance;[^\}]*?index_1\s*\(\s*"([^"]+)"} \
+                          $model_text -> index]} {
+                    error "abutted_pair: no output load table of scan_out\[$bit\] in $model"
+                }
+                lappend largest [tcl::mathfunc::max {*}[split [string map {" " ""} $index] ,]]
+            }
+            set table_load [tcl::mathfunc::min {*}$largest]
+            lassign [tighter "" "" $model_load "model"] load_limit load_source
+            lassign [tighter $load_limit $load_source [liberty_attribute $out_group max_capacitance] "model pin"] load_limit load_source
+            set loads {}
+            foreach net [list "scan_link\[$bit\]" scan_repeated_$bit] {
+                if {[catch {expr {[[get_nets $net] capacitance [sta::cmd_scene] max] * 1e12}} load]} {
+                    error "abutted_pair: no load on $net: $load"
+                }
+                lappend loads $load
+            }
+            lassign $loads load repeated_load
+            set pin "u_west/scan_out\[$bit\]"
+            if {$worst_load eq "" || $load - $table_load > [lindex $worst_load 0] - [lindex $worst_load 2]} {
+                set worst_load [list $load $pin $table_load $load_limit $load_source]
+            }
+            if {$load > $table_load} {
+                lappend failures [format "%s load on %s %.4f pF past the model's table (%.4f pF)" $label $pin $load $table_load]
+            }
+            if {$load_limit ne "" && $load > $load_limit} {
+                lappend failures [format "%s load on %s %.4f pF past max_capacitance %.4f pF (%s)" \
+                                      $label $pin $load $load_limit $load_source]
+            }
+            if {$worst_buffer_load eq "" || $repeated_load > [lindex $worst_buffer_load 0]} {
+                set worst_buffer_load [list $repeated_load scan_buffer_$bit/X]
+            }
+            if {$buffer_load ne "" && $repeated_load > $buffer_load} {
+                lappend failures [format "%s load on scan_buffer_%d/X %.4f pF past max_capacitance %.4f pF (kit)" \
+                                      $label $bit $repeated_load $buffer_load]
+            }
+
+            # Link delay from the derated arrivals, edge for edge
+            set delays {}
+            foreach bound {min max} {
+                set edges {}
+                foreach edge {rise fall} {
+                    lappend edges [expr {[get_property [get_pins "u_east/scan_in\[$bit\]"] arrival_${bound}_$edge]
+                                         - [get_property [get_pins "u_west/scan_out\[$bit\]"] arrival_${bound}_$edge]}]
+                }
+                lappend delays [tcl::mathfunc::$bound {*}$edges]
+            }
+            lappend link_delays {*}$delays
+            lappend slew_lines [format "chain %d: slew %s ns at scan_out, buffer input, buffer output and east scan_in, load %.4f pF on scan_out and %.4f pF on the buffer, delay %.3f to %.3f ns" \
+                                    $bit [join $slews ", "] $load $repeated_load {*}$delays]
+        }
+    }
+    lappend chain_lines [format "chain wire slew: worst %.3f ns at %s, limit %.3f ns (%s)" {*}$worst_slew]
+    lassign $worst_load load pin table_load load_limit load_source
+    lappend chain_lines [format "chain wire load on scan_out: worst %.4f pF at %s, model table up to %.4f pF, max_capacitance %s" \
+                             $load $pin $table_load [expr {$load_limit eq "" ? "none" : "$load_limit pF ($load_source)"}]]
+    lappend chain_lines [format "chain wire load on the buffer: worst %.4f pF at %s, max_capacitance %s pF (kit)" \
+                             {*}$worst_buffer_load $buffer_load]
+    lappend chain_lines [format "chain wire delay, scan_out to east scan_in with the buffer: %.3f ns early to %.3f ns late, derated" \
+                             [tcl::mathfunc::min {*}$link_delays] [tcl::mathfunc::max {*}$link_delays]]
 }
 
 set report_file $report_dir/abutted_pair_${mode}_$corner.rpt
@@ -672,7 +946,7 @@ if {$mode eq "shift"} {
     clock_skew core_clk $core_skew
     foreach min_max {max min} {
         report_checks -to [get_pins [chain_bits u_east/scan_in $all_bits]] -path_delay $min_max \
-            -format full_clock -fields {slew cap} -digits 3 >> $report_file
+            -format full_clock -fields {slew cap input_pins} -digits 3 >> $report_file
     }
 }
 

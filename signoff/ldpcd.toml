@@ -193,3 +193,10 @@ build = "python3 tests/faults/lef_ring_pin_moved.py build/ldpcd"
 command = "python3 scripts/row_of_four.py build/ldpcd/views/ldpcd.lef"
 says = "FAIL edge 0|1: ring_out_data[5] meets ring_in_data[5]"
 needs = ["build/ldpcd/views/ldpcd.lef"]
+
+[[fault]]
+name = "pair_chain_load"
+build = "python3 tests/faults/lib_load_range.py build/ldpcd --mode shift --pin 'scan_out[0]'"
+command = "env VIEW_MODE=shift VIEW_CORNER=slow LDPCD_BUILD=build/ldpcd NUM_CORES=8 openroad -no_init -no_splash -exit scripts/abutted_pair.tcl"
+says = "abutted_pair: FAIL chain link, core load on u_west/scan_out[0]"
+needs = ["build/ldpcd/views/ldpcd_shift_slow.lib", "build/ldpcd/views/ldpcd_shift.sdc", "build/ldpcd/views/ldpcd.lef"]
