@@ -217,7 +217,10 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_STAMPS)/5_2_route.
 # ECO
 # Drivers too weak for their routed wires are sized up or buffered, and setup
 # is repaired with the margin of the sign-off corner's wire capacitance. The
-# second round works on the first round's extraction.
+# second round works on the first round's extraction. A build of a functional
+# ECO (LDPCD_ECO, see FUNCTIONAL ECO) makes 5_3_eco.odb from the start
+# database instead.
+ifeq ($(LDPCD_ECO),)
 INPUTS_5_3_eco := flow/eco.tcl flow/route_common.tcl $(FLOW_SETUP)
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_STAMPS)/5_3_eco.sha
 	@mkdir -p $(FLOW_LOGS)
@@ -227,6 +230,9 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_STAMPS)/5_3_eco.sh
 			|| { tail -n 30 $(FLOW_LOGS)/5_3_eco_$$round.log; rm -f $@; exit 1; }; \
 	done
 	@cat $(FLOW_BUILD)/reports/5_3_eco_drc_count.rpt $(FLOW_BUILD)/reports/5_3_eco_timing.rpt
+else
+include eco/eco.mk
+endif
 
 # FINAL LAYOUT
 # The stage draws route.png, which needs a GUI session. Without -exit a GUI
@@ -371,3 +377,51 @@ check-scan-en: $(VIEWS_FINAL)
 			|| { grep -E '^Error' $(FLOW_LOGS)/scan_en_timing_$$corner.log; exit 1; }; \
 		grep -E '^scan_en_timing: ' $(FLOW_LOGS)/scan_en_timing_$$corner.log | tee -a $(FLOW_BUILD)/reports/scan_en_timing.rpt; \
 	done
+
+# ==============================================================================
+# FUNCTIONAL ECO
+# Release 1.2 adds the LLR saturation count to release 1.1's routed database.
+# The patches in eco/saturation/ apply to a copy of the sources in the ECO's
+# build folder, which the ECO's sub-make synthesizes, edits into the start
+# database and takes through the flow's final stages, views and checks.
+# ==============================================================================
+
+.PHONY: eco-source eco eco-views eco-scan-shift eco-image eco-check-models eco-check-pair eco-check-row eco-check-scan-en
+
+ECO_NAME := saturation
+ECO_BUILD := build/$(ECO_NAME)
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_MAKE = $(MAKE) --no-print-directory LDPCD_ECO=$(ECO_NAME) LDPCD_BUILD=$(ECO_BUILD) NUM_CORES=$(NUM_CORES) \
+	ECO_START_BUILD=$(FLOW_BUILD) LDPCD_RTL="$$(ls $(abspath $(ECO_SOURCE))/rtl/*.sv | tr '\n' ' ')"
+
+# The copy is made again on every call. Stamps judge the content, so an
+# unchanged copy rebuilds nothing.
+eco-source:
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	@cp -r rtl model tb tests design.json $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+		patch -p1 --forward --no-backup-if-mismatch --quiet -d $(ECO_SOURCE) < $$patch \
+			|| { echo "eco-source: $$patch does not apply"; exit 1; }; \
+	done
+	@python3 eco/design_json.py $(ECO_SOURCE)
+	@echo "eco-source: $(words $(ECO_PATCHES)) patches applied to $(ECO_SOURCE)"
+
+eco: backend eco-source
+	@$(ECO_MAKE) backend
+
+eco-views: eco
+	@$(ECO_MAKE) views
+
+eco-scan-shift: eco-views
+	@$(ECO_MAKE) scan-shift
+
+eco-image: eco
+	@mkdir -p $(ECO_BUILD)/reports
+	@LDPCD_BUILD=$(abspath $(ECO_BUILD)) NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash eco/image.tcl \
+		> $(ECO_BUILD)/logs/eco_image.log 2>&1; test -f $(ECO_BUILD)/reports/eco.png || { tail -n 30 $(ECO_BUILD)/logs/eco_image.log; exit 1; }
+
+# The project's checks on the ECO's database.
+eco-check-models eco-check-pair eco-check-row eco-check-scan-en: eco-check-%: eco-views
+	@$(ECO_MAKE) check-$*

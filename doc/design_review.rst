@@ -185,3 +185,117 @@ covers it.
      - The integration notes give the notch's size and leave the SRAM's fit
        to the chip team, because its size is not known to the block.
      - not covered: the SRAM's size is not given in our documents
+
+Release 1.2: LLR saturation count
+---------------------------------
+
+The change plan for SATURATED was reviewed before any RTL was written, by a
+reviewer who read only the requirements, the specification, the interface
+notes and the plan. The findings are S1 to S11. Where a finding was not
+taken up, the row says why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - After a core reset the demodulator sends ten saturated beats without
+       llr_first. The plan counts 40, a reader who counts only decoded LLRs
+       expects 0, and the plan leaves the zeros of a cut frame undefined.
+     - major
+     - Every transfer counts, dropped beats included, and the zeros of a
+       cut frame never do. The count reads the flop that drives llr_ready.
+       Only the codes 011111, 100001 and 100000 count.
+     - bench run ``ring_regs`` (all 64 codes in each lane against a count
+       kept at the pins), ``complement`` (40 dropped beats) and ``cut``;
+       mutants on the patched RTL
+   * - S2
+     - The plan's first stage put a compare and a popcount behind the
+       llr_data pins, with new port registers that the ECO places freely.
+     - major
+     - Taken up. The count reads the port and skid registers one cycle
+       after a transfer, so every LLR input stays one flop deep. A transfer
+       is in the count two core cycles after it is taken.
+     - check-models on release 1.2's views, and sign-off port budgets on
+       the ECO's database
+   * - S3
+     - The 16-bit count wraps in 234 us at the port's highest sustained
+       rate, and a gate on the counter's clock would save power.
+     - minor
+     - The interface notes give the wrap time. The counter gets no clock
+       gate, because a new gated branch would change the start's clock tree
+       for 16 flops.
+     - bench run ``ring_regs`` (past 65,535); sign-off setup and hold on the
+       ECO's database
+   * - S4
+     - The plan said the snapshot exceptions match by name. They match by
+       clock, and the crossing table names the snapshot registers.
+     - major
+     - The reasoning is corrected. The new snapshot bits fall under
+       exceptions 3 and 5 as clock-to-clock paths, and the crossing table
+       and endpoint counts of the specification follow the ECO's database.
+     - sign-off crossings on the ECO's database; exception endpoints
+       recounted there (run record r15)
+   * - S5
+     - After a core reset SATURATED holds the old snapshot while STATUS bit
+       0 already shows the core running, so software can difference a stale
+       value.
+     - major
+     - The interface notes give the ring edge by which the new snapshot
+       arrives. A STATUS bit for the first snapshot after a reset was not
+       added, because the register map of the change is fixed and FRAMES
+       and POSITIONS behave alike.
+     - bench runs ``ring_regs`` (24 core resets, reads from the first ring
+       cycle) and ``core_reset``
+   * - S6
+     - After a ring reset the first header is not taken and the next reads
+       return 0 until a snapshot arrives.
+     - minor
+     - The interface notes state both, and the edge by which the count is
+       back.
+     - bench runs ``ring_regs`` (12 ring resets in traffic) and
+       ``ring_reset``
+   * - S7
+     - What one snapshot holds, and a read that meets a capture, were not
+       stated.
+     - minor
+     - The interface notes add SATURATED to Where requests meet.
+     - bench: every read in traffic must equal a count of the last 16 ring
+       cycles, and a read after the port is idle the exact count;
+       ``workload`` reads SATURATED throughout
+   * - S8
+     - Nearest-flop stitching could mix clocks in a chain, and shift hold
+       on the new links was not planned.
+     - major
+     - New flops join a chain of their own clock ahead of the nearest flop
+       of that clock, never ahead of a synchronizer stage. Shift is signed
+       off at both corners.
+     - scan_shift through every chain of the ECO's chain description;
+       sign-off timing in shift. Not done: a shift simulation with SDF.
+   * - S9
+     - A staging flop on a nearby ungated leaf would load every cycle, and
+       the clock-based exceptions would hide the incoherent bit.
+     - major
+     - Each new flop stays on the tree of the clock gate that synthesis
+       gave it (status staging, snapshot or core_clk), at a leaf with room
+       or on a new leaf buffer of that tree.
+     - sign-off equivalence and crossings on the ECO's database; the clock
+       report; the clock lines of the ECO log (run record r15)
+   * - S10
+     - The plan ended at timing repair and named neither the patches, the
+       ECO's sign-off configuration nor the views.
+     - major
+     - The change is the patch set of the ECO, its script and its sign-off
+       configuration, with release 1.2's views.
+     - make signoff on both databases (run record r16)
+   * - S11
+     - The specification and interface notes must state the new register,
+       its timing after each reset and the wider snapshot.
+     - minor
+     - Both documents give them from release 1.2.
+     - the testbench, written from those documents

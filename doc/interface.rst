@@ -293,11 +293,27 @@ Registers
      - read only
      - 0 core out of reset (live), 1 shadow valid, 2 window busy, 15 .. 8 frames cut (snapshot)
      - 0
+   * - 0x1E
+     - SATURATED
+     - read only
+     - 15 .. 0 channel LLRs taken at magnitude 7.75 or more (snapshot), from release 1.2
+     - 0
 
 Bits not listed read 0 and ignore writes; so do addresses not listed. Shift
 table entry e is S[e div 6][(e mod 6) div 2][e mod 2]. The snapshot registers
 are refreshed from the core continuously, a few ring cycles apart, and keep
 their last value while the core is in reset. Counters wrap.
+
+SATURATED exists from release 1.2. In release 1.1 address 0x1E is not listed
+and reads 0. It counts the channel LLRs whose code is +31, -31 or -32, up to
+four in a beat, in every transfer at the LLR port since the last core reset
+ended. Beats that the loader drops while it waits for llr_first count too,
+because they are transfers. The zeros with which a cut frame is completed are
+not, and do not count. The 16-bit count wraps like FRAMES and POSITIONS. At
+the port's highest sustained rate (one beat in two core cycles, all four
+LLRs saturated) it wraps after 234 us, so software that wants every event
+must read it more often than that. A ring reset clears the ring's copy only.
+The core keeps counting, and the next snapshot shows its count again.
 
 Where requests meet
 -------------------
@@ -333,3 +349,24 @@ Transfers during and right after each reset
    node forwards nothing; a packet cut by the reset of a neighbour is
    ignored by every later node. The core decodes on through a ring reset with its
    shadow.
+
+SATURATED against the LLR port and the snapshot
+   A transfer is in the core's count two core cycles after it is taken, and
+   reaches SATURATED with the next snapshot. In traffic the snapshots came at
+   most 6 ring cycles apart in the testbench's ring_regs run, so a read trails the port by a few ring cycles.
+   Once the port is idle, a read taken one snapshot later returns the exact
+   count. A read never mixes two snapshots, and FRAMES, POSITIONS, STATUS bits
+   1 and 2, the cut count and SATURATED of one snapshot are taken at one core
+   edge.
+
+SATURATED after each reset
+   During a core reset and after it, SATURATED keeps the last snapshot until
+   the ring has seen the core out of reset and taken a new one. That happens
+   by the 7th ring edge after core_rst_n rises (ring edges counted from 1 at
+   the first rising edge after the release). The new value counts only
+   transfers after the reset. After a ring reset the node takes no header at
+   the first two ring edges. A read then returns 0 until the first snapshot,
+   and from the 8th ring edge on the core's count, which the ring reset has
+   not touched. These are the latest edges that the testbench's ring_regs run
+   saw over 24 core and 12 ring resets at 140 MHz. At a 20 ns core period it
+   saw the 9th edge after both.

@@ -368,6 +368,11 @@ and 4+m.
   one, counts the frame in the status, and then accepts the new frame. The
   beats of the position in progress that had arrived are discarded. At most
   one more beat is taken meanwhile, into the skid register.
+* From release 1.2 the loader counts the saturated LLRs of every transfer
+  (the codes +31, -31 and -32) for the SATURATED register. The count reads
+  the port or skid register that the transfer loaded, one cycle later, and
+  adds the beat's number to a 16-bit counter in the next cycle. Both stages
+  are cleared by the core reset, and the counter wraps.
 
 Frame start
 -----------
@@ -553,8 +558,9 @@ inputs of exception 1, although they carry no hold check.
      - two-flop synchronizer
    * - core to ring
      - ring_frames_started, ring_positions_decided, ring_frames_cut,
-       ring_shadow_valid, ring_window_busy
-     - 42
+       ring_shadow_valid, ring_window_busy, and from release 1.2
+       ring_saturated
+     - 42, 58 from release 1.2
      - status snapshot handshake
    * - ring to core
      - first stages of u_copy_acknowledge_sync, u_status_request_sync and
@@ -620,7 +626,8 @@ Status snapshot (exceptions 3 and 5)
    synchronizer, at least two ring periods (80 ns) after the staging changed.
    The staging is held until the ring has withdrawn its request and asked
    again. The snapshot registers hold the snapshot fields of FRAMES,
-   POSITIONS and STATUS (see Registers in the Elwha-LDPCD interface notes).
+   POSITIONS and STATUS, and from release 1.2 SATURATED, 58 bits in all
+   (see Registers in the Elwha-LDPCD interface notes).
 
 In shift the crossings keep the same D endpoints, because the flops' D
 checks do not depend on scan_en. No shift path crosses between the domains,

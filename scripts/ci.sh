@@ -32,6 +32,11 @@ step ring4 env BUILD_DIR=build/ci/ring4 tests/ring4/run.sh
 step reset_x env BUILD_DIR=build/ci/reset_x tests/reset_x/run.sh
 step signoff_function signoff run signoff/ldpcd.toml -j 8 --out build/ci/signoff_function --only lock,design,bench,coverage,mutants
 
+# RELEASE 1.2 ECO ON ITS PATCHED COPY
+step eco_source make eco-source
+step eco_model python3 -m pytest -q -p no:cacheprovider build/saturation/source/model
+step signoff_saturation signoff run signoff/ldpcd_saturation.toml -j 8 --out build/ci/signoff_saturation --only lock,design,bench,coverage,mutants
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow_global_place make ci-place
 step floorplan_check make check-floorplan

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Rebuilds the block to GDS and runs the sign-off command and the project's own checks.
+# Rebuilds the block to GDS and runs the sign-off command and the project's own checks, then
+# does the same for release 1.2's ECO on that database.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_own
@@ -42,6 +43,22 @@ step proofs make proofs
 # SIGN-OFF
 step signoff signoff run signoff/ldpcd.toml -j 12
 tail -n 3 build/signoff_own/signoff.log
+
+# RELEASE 1.2, THE ECO ON THIS DATABASE
+step eco make eco NUM_CORES=8
+step eco_floorplan_final env CHECK_DB=build/saturation/6_final.odb CHECK_STAGE=final openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+step eco_clock_tree env CLOCK_REPORT_STAGE=6_final LDPCD_BUILD=build/saturation NUM_CORES=8 openroad -no_init -no_splash -exit scripts/clock_report.tcl
+step eco_reset_x env BUILD_DIR=build/signoff_own/eco_reset_x build/saturation/source/tests/reset_x/run.sh
+step eco_views make eco-views NUM_CORES=8
+step eco_scan_shift make eco-scan-shift NUM_CORES=8
+step eco_models make eco-check-models NUM_CORES=8
+step eco_abutted_pair make eco-check-pair NUM_CORES=8
+step eco_row_of_four make eco-check-row NUM_CORES=8
+step eco_scan_en make eco-check-scan-en NUM_CORES=8
+step eco_proofs build/saturation/source/tests/proofs/run.sh
+step eco_image make eco-image NUM_CORES=8
+step signoff_saturation signoff run signoff/ldpcd_saturation.toml -j 12
+tail -n 3 build/signoff_own/signoff_saturation.log
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,0 +1,84 @@
+# Functional ECO on a routed database, second session: timing repair of
+# eco_5_route.odb on its extracted parasitics, written as 5_3_eco.odb with
+# 5_3_eco.spef for the flow's final stage.
+source [file join [file dirname [info script]] eco_common.tcl]
+
+if {[catch {
+    read_stage eco_5_route.odb
+    set block [ord::get_db_block]
+    read_new
+    extract_and_time $build_dir/eco_5_route.spef
+    set_max_transition 2.0 [current_design]
+    timing_summary $report_dir/eco_timing_before_repair.rpt
+    report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+        > $report_dir/eco_setup_slow_before_repair.rpt
+    report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 \
+        > $report_dir/eco_hold_fast_before_repair.rpt
+
+    # PATHS THROUGH THE NEW LOGIC
+    set new_pins [get_pins -quiet -of_objects [get_cells [lmap name [dict keys $new_names] {netlist_name $name}]]]
+    foreach {scene check} {slow max fast max slow min fast min} {
+        report_checks -through $new_pins -path_delay $check -scenes $scene -group_path_count 3 -digits 3 \
+            > $report_dir/eco_new_logic_${check}_$scene.rpt
+    }
+
+    # REPAIR
+    # Only new buffers are placed. The start cells are held, so setup is
+    # repaired by buffering alone.
+    set worst_setup [tcl::mathfunc::min [sta::worst_slack_scene slow max] [sta::worst_slack_scene fast max]]
+    set worst_hold [tcl::mathfunc::min [sta::worst_slack_scene slow min] [sta::worst_slack_scene fast min]]
+    set repaired 0
+    if {$worst_setup < 0.1e-9 || $worst_hold < 0.05e-9 || [sta::max_slew_violation_count] > 0
+        || [sta::max_capacitance_violation_count] > 0} {
+        set placed [placement_snapshot]
+        global_route -start_incremental
+        set fill [take_out_fill]
+        set held [hold_start_cells]
+        if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+            repair_design -slew_margin 30 -cap_margin 30 -match_cell_footprint
+        }
+        if {$worst_setup < 0.1e-9} {
+            repair_timing -setup -setup_margin 0.1 -sequence buffer -skip_pin_swap -skip_gate_cloning \
+                -skip_buffer_removal -verbose
+        }
+        repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
+        detailed_placement
+        release_start_cells $held
+        set added {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![dict exists $placed [$inst getName]]} {
+                lappend added [$inst getName]
+            }
+        }
+        record_new $added
+        put_back_fill $fill
+        check_placement
+        set changed [unroute_changed $placed]
+        global_route -end_incremental
+        detailed_route {*}$route_args
+        lassign [repair_routed_antennas $report_dir/eco_antennas.rpt $route_args] antennas rounds
+        global_connect
+        set repaired [llength $added]
+        set violations [drt::detailed_route_num_drvs]
+        puts "eco: repair, [llength $added] cells added, $changed nets routed again"
+    } else {
+        set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
+        set rounds 0
+        set violations 0
+        puts "eco: repair, not needed"
+    }
+    write_stage 5_3_eco.odb
+    extract_and_time $build_dir/5_3_eco.spef
+    set_max_transition 2.0 [current_design]
+    timing_summary $report_dir/5_3_eco_timing.rpt
+
+    set summary [open $report_dir/5_3_eco_drc_count.rpt w]
+    puts $summary "eco repair: $repaired cells added; router violations $violations, antenna violations $antennas (after $rounds repair rounds)"
+    close $summary
+    if {$violations > 0 || $antennas > 0} {
+        error "eco: $violations router violations and $antennas antenna violations left"
+    }
+} message]} {
+    puts "repair: $message\n$::errorInfo"
+    exit 1
+}
