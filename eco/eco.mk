@@ -37,9 +37,16 @@ $(FLOW_BUILD)/eco_5_route.odb: $(FLOW_BUILD)/eco_0_start.odb $(FLOW_BUILD)/1_syn
 		|| { tail -n 30 $(FLOW_LOGS)/eco_edit.log; rm -f $@; exit 1; }
 	@grep -E '^eco: (cones|scan,|place|route)' $(FLOW_LOGS)/eco_edit.log
 
-# TIMING REPAIR
+# EXTRACTION AND TIMING REPAIR
+INPUTS_eco_extract := eco/extract.tcl eco/eco_common.tcl flow/route_common.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/eco_5_route.spef: $(FLOW_BUILD)/eco_5_route.odb $(FLOW_STAMPS)/eco_extract.sha
+	@echo "eco: eco/extract.tcl"
+	@$(ECO_OPENROAD) eco/extract.tcl > $(FLOW_LOGS)/eco_extract.log 2>&1 \
+		|| { tail -n 30 $(FLOW_LOGS)/eco_extract.log; rm -f $@; exit 1; }
+	@cat $(FLOW_BUILD)/reports/eco_timing_before_repair.rpt
+
 INPUTS_eco_repair := eco/repair.tcl eco/eco_common.tcl flow/route_common.tcl $(FLOW_SETUP)
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco_5_route.odb $(FLOW_STAMPS)/eco_repair.sha
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco_5_route.spef $(FLOW_STAMPS)/eco_repair.sha
 	@mkdir -p $(FLOW_LOGS)
 	@echo "eco: eco/repair.tcl"
 	@$(ECO_OPENROAD) eco/repair.tcl > $(FLOW_LOGS)/eco_repair.log 2>&1 \

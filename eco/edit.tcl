@@ -494,21 +494,19 @@ puts "eco: clock, $clock_buffers leaf buffers added"
 record_touched
 write_stage eco_3_clock.odb
 
-# PLACE
-set fill [take_out_fill]
-set held [hold_start_cells]
-detailed_placement
-release_start_cells $held
-
-# Signals of many loads, such as the resets and scan_en, are taken from
-# the nearest net of their buffer tree that has room.
+# FANOUT
+# Signals of many loads, such as the resets and scan_en, are taken from the
+# nearest net of their buffer tree that has room, never from the tree's root. Pins that find none get
+# buffers of their own, eight pins at most, on the nearest net of that tree
+# with room for one more load. A net without a tree is left to the repair.
 set moved_loads 0
+set crowded [dict create]
 foreach name [dict keys $new_names] {
     set inst [find_inst $name]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"
-            || [llength [load_pins $net]] <= 8} {
+            || ([llength [load_pins $net]] <= 8 && [llength [buffered_nets $net]] == 1)} {
             continue
         }
         set here [inst_centre $inst]
@@ -522,16 +520,72 @@ foreach name [dict keys $new_names] {
                 set best [list $gap $candidate]
             }
         }
-        if {$best ne ""} {
-            $iterm disconnect
-            $iterm connect [lindex $best 1]
-            touch $net
-            touch [lindex $best 1]
-            incr moved_loads
+        if {$best eq "" && [llength [buffered_nets $net]] > 1} {
+            dict lappend crowded [$net getName] $iterm
+            continue
         }
+        if {$best eq ""} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect [lindex $best 1]
+        touch $net
+        touch [lindex $best 1]
+        incr moved_loads
     }
 }
-puts "eco: place, $moved_loads pins moved to buffered copies of their net"
+
+set fanout_buffers 0
+dict for {net_name pins} $crowded {
+    set root [$block findNet $net_name]
+    set sorted [lmap entry [lsort -real -index 0 [lmap iterm $pins {
+        lassign [inst_centre [$iterm getInst]] x y
+        list [expr {$y * 4.0 + $x}] $iterm}]] {lindex $entry 1}]
+    for {set first 0} {$first < [llength $sorted]} {incr first 8} {
+        set group [lrange $sorted $first [expr {$first + 7}]]
+        set xs [lmap iterm $group {lindex [inst_centre [$iterm getInst]] 0}]
+        set ys [lmap iterm $group {lindex [inst_centre [$iterm getInst]] 1}]
+        set centre [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                        [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+        set best ""
+        foreach candidate [lrange [buffered_nets $root] 1 end] {
+            if {[llength [load_pins $candidate]] >= 8} {
+                continue
+            }
+            set gap [distance $centre [inst_centre [[driver_pin $candidate] getInst]]]
+            if {$best eq "" || $gap < [lindex $best 0]} {
+                set best [list $gap $candidate]
+            }
+        }
+        if {$best eq ""} {
+            puts "eco: fanout, no net of the tree of $net_name has room, [llength $group] pins stay on it"
+            continue
+        }
+        set source [lindex $best 1]
+        incr fanout_buffers
+        set name ${prefix}fanout_$fanout_buffers
+        set buffer [create_cell sg13g2_buf_2 $name]
+        $buffer setLocation {*}$centre
+        record_new [list $name]
+        set output [odb::dbNet_create $block ${prefix}fanout_net_$fanout_buffers]
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm X] connect $output
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        touch $root
+        touch $source
+        touch $output
+    }
+}
+puts "eco: fanout, $moved_loads pins moved to buffered copies of their net, $fanout_buffers buffers added"
+
+# PLACE
+set fill [take_out_fill]
+set held [hold_start_cells]
+detailed_placement
+release_start_cells $held
 
 check_placement -verbose -report_file_name $report_dir/eco_placement.rpt
 record_touched

@@ -16,7 +16,7 @@ foreach name $names {
     if {$inst eq "NULL"} {
         error "image: no instance $name"
     }
-    gui::highlight_inst $inst 1
+    gui::highlight_inst [$inst getName] 1
 }
 
 gui::set_display_controls "Layers/*" visible false

@@ -3,13 +3,32 @@
 # 5_3_eco.spef for the flow's final stage.
 source [file join [file dirname [info script]] eco_common.tcl]
 
+# A start cell that the repair resized gets its own size back, since a
+# larger one could not be legalized where it stands.
+proc keep_start_sizes {placed} {
+    set restored 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name]} {
+            continue
+        }
+        set master [lindex [dict get $placed $name] 1]
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr restored
+        }
+    }
+    puts "repair: $restored start cells given their own size back"
+}
+
 if {[catch {
     read_stage eco_5_route.odb
     set block [ord::get_db_block]
     read_new
-    extract_and_time $build_dir/eco_5_route.spef
+    read_corner_parasitics $build_dir/eco_5_route.spef
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
     set_max_transition 2.0 [current_design]
-    timing_summary $report_dir/eco_timing_before_repair.rpt
     report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
         > $report_dir/eco_setup_slow_before_repair.rpt
     report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 \
@@ -34,16 +53,38 @@ if {[catch {
         global_route -start_incremental
         set fill [take_out_fill]
         set held [hold_start_cells]
+
         if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
-            repair_design -slew_margin 30 -cap_margin 30 -match_cell_footprint
+            repair_design -slew_margin 30 -cap_margin 30
+            keep_start_sizes $placed
         }
         if {$worst_setup < 0.1e-9} {
             repair_timing -setup -setup_margin 0.1 -sequence buffer -skip_pin_swap -skip_gate_cloning \
                 -skip_buffer_removal -verbose
         }
         repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
+        keep_start_sizes $placed
         detailed_placement
         release_start_cells $held
+        set changed [unroute_changed $placed]
+        global_route -end_incremental
+        detailed_route {*}$route_args
+        lassign [repair_routed_antennas $report_dir/eco_antennas.rpt $route_args] antennas rounds
+
+        # A net that the flow's rounds leave over the ratio gets diodes with a
+        # wider margin.
+        while {$antennas > 0 && $rounds < 6} {
+            global_route -start_incremental
+            repair_antennas $diode -iterations 3 -ratio_margin 50
+            global_route -end_incremental
+            check_placement
+            global_connect
+            detailed_route {*}$route_args
+            set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
+            incr rounds
+        }
+
+        # Repair buffers and diodes are new cells too. Fill goes back last.
         set added {}
         foreach inst [[ord::get_db_block] getInsts] {
             if {![dict exists $placed [$inst getName]]} {
@@ -53,10 +94,6 @@ if {[catch {
         record_new $added
         put_back_fill $fill
         check_placement
-        set changed [unroute_changed $placed]
-        global_route -end_incremental
-        detailed_route {*}$route_args
-        lassign [repair_routed_antennas $report_dir/eco_antennas.rpt $route_args] antennas rounds
         global_connect
         set repaired [llength $added]
         set violations [drt::detailed_route_num_drvs]

@@ -41,8 +41,10 @@ step scan_en make check-scan-en NUM_CORES=8
 step proofs make proofs
 
 # SIGN-OFF
-step signoff signoff run signoff/ldpcd.toml -j 12
-tail -n 3 build/signoff_own/signoff.log
+# The sign-off command runs on release 1.1 while the ECO is built beside it.
+signoff_start=$SECONDS
+signoff run signoff/ldpcd.toml -j 6 > build/signoff_own/signoff.log 2>&1 &
+signoff_pid=$!
 
 # RELEASE 1.2, THE ECO ON THIS DATABASE
 step eco make eco NUM_CORES=8
@@ -57,6 +59,17 @@ step eco_row_of_four make eco-check-row NUM_CORES=8
 step eco_scan_en make eco-check-scan-en NUM_CORES=8
 step eco_proofs build/saturation/source/tests/proofs/run.sh
 step eco_image make eco-image NUM_CORES=8
+
+if wait $signoff_pid; then
+    passed=$((passed + 1))
+    echo "PASS  signoff ($((SECONDS - signoff_start)) s)"
+else
+    failed=$((failed + 1))
+    echo "FAIL  signoff ($((SECONDS - signoff_start)) s), last lines of build/signoff_own/signoff.log:"
+    tail -n 25 build/signoff_own/signoff.log | sed 's/^/      /'
+fi
+tail -n 3 build/signoff_own/signoff.log
+
 step signoff_saturation signoff run signoff/ldpcd_saturation.toml -j 12
 tail -n 3 build/signoff_own/signoff_saturation.log
 

@@ -1,4 +1,4 @@
-include = ["signoff/ldpcd.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/ldpcd.limits.toml", "signoff/power_sources.toml", "signoff/ldpcd_saturation_frozen.toml"]
 design = "build/saturation/source/design.json"
 patience = 4
 
@@ -128,11 +128,30 @@ committed = "views/release_1_2/ldpcd_scan_chains.txt"
 built = "$build/views/ldpcd_scan_chains.txt"
 
 # FROZEN
-# Everything but the new logic stays as release 1.1 placed and clocked it.
-[frozen]
-start = "$start/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_loader.saturated*", "u_loader.beat_saturated*", "u_loader.taken_to_*",
-          "u_config_crossing.status_staging?4[2-9]*", "u_config_crossing.status_staging?5[0-7]*",
-          "u_config_crossing.ring_saturated*"]
-reason = "the ECO's new flops join the clock tree at existing leaves, and are new cells of the placement"
+# The [frozen] table is in the included ldpcd_saturation_frozen.toml, which
+# make eco-frozen writes from the ECO's removed cells. The bounds follow the
+# resynthesis (run record r15): the cone comparison gives 53 registers, 426
+# gates and 16 tie cells, and removes 252 cells. Added cells may exceed the
+# 495 by the 7 leaf buffers and one repair buffer or diode per new flop.
+# Rerouted nets are bounded by the 1,409 pins that the cones connect, two
+# nets per stitched flop, two per leaf buffer and two per pin moved to a
+# buffered copy of its net (299).
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 252
+
+[[goal]]
+figure = "cells_added"
+max = 555
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2200
