@@ -395,17 +395,22 @@ ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 ECO_MAKE = $(MAKE) --no-print-directory LDPCD_ECO=$(ECO_NAME) LDPCD_BUILD=$(ECO_BUILD) NUM_CORES=$(NUM_CORES) \
 	ECO_START_BUILD=$(FLOW_BUILD) LDPCD_RTL="$$(ls $(abspath $(ECO_SOURCE))/rtl/*.sv | tr '\n' ' ')"
 
-# The copy is made again on every call. Stamps judge the content, so an
-# unchanged copy rebuilds nothing.
+# The copy is made again on every call, beside the old one, and replaces it
+# only where it differs, since a sign-off run may be reading it.
 eco-source:
-	@rm -rf $(ECO_SOURCE)
-	@mkdir -p $(ECO_SOURCE)
-	@cp -r rtl model tb tests design.json $(ECO_SOURCE)/
+	@rm -rf $(ECO_SOURCE).new
+	@mkdir -p $(ECO_SOURCE).new
+	@cp -r rtl model tb tests design.json $(ECO_SOURCE).new/
 	@for patch in $(ECO_PATCHES); do \
-		patch -p1 --forward --no-backup-if-mismatch --quiet -d $(ECO_SOURCE) < $$patch \
+		patch -p1 --forward --no-backup-if-mismatch --quiet -d $(ECO_SOURCE).new < $$patch \
 			|| { echo "eco-source: $$patch does not apply"; exit 1; }; \
 	done
-	@python3 eco/design_json.py $(ECO_SOURCE)
+	@python3 eco/design_json.py $(ECO_SOURCE).new $(ECO_SOURCE)
+	@if diff -rq -x build -x __pycache__ -x .pytest_cache $(ECO_SOURCE).new $(ECO_SOURCE) > /dev/null 2>&1; then \
+		rm -rf $(ECO_SOURCE).new; \
+	else \
+		rm -rf $(ECO_SOURCE) && mv $(ECO_SOURCE).new $(ECO_SOURCE); \
+	fi
 	@echo "eco-source: $(words $(ECO_PATCHES)) patches applied to $(ECO_SOURCE)"
 
 eco: backend eco-source
@@ -419,7 +424,7 @@ eco-scan-shift: eco-views
 
 eco-image: eco
 	@mkdir -p $(ECO_BUILD)/reports
-	@LDPCD_BUILD=$(abspath $(ECO_BUILD)) NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash eco/image.tcl \
+	@LDPCD_BUILD=$(abspath $(ECO_BUILD)) NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_splash eco/image.tcl \
 		> $(ECO_BUILD)/logs/eco_image.log 2>&1; test -f $(ECO_BUILD)/reports/eco.png || { tail -n 30 $(ECO_BUILD)/logs/eco_image.log; exit 1; }
 
 # The [frozen] table of the ECO's sign-off configuration, from the cells that

@@ -323,7 +323,11 @@ to the next.
      - 878
 
 A load takes 878 shift cycles, set by the ring chain, and the core chains
-are padded at their scan_in end. The chain description
+are padded at their scan_in end. Release 1.2 adds 53 flops, each ahead of
+the nearest flop of its own clock (see the ECO run record r15). Its chains
+hold the lengths that its own ``ldpcd_scan_chains.txt`` gives (the ring
+chain 894), so a load takes 894 shift cycles there. Release 1.2's views are
+in ``views/release_1_2``, and its abstract is release 1.1's. The chain description
 ``ldpcd_scan_chains.txt`` lists every chain with its ports, clock, edge,
 length and flops in shift order. Each chain begins with a line
 ``chain <index> <scan input> <scan output> <clock> <edge> <length>`` (for

@@ -71,7 +71,8 @@ proc is_buffer {inst} {
 }
 
 # Nets that carry the same signal as NET behind non-inverting buffers, NET
-# first. Delay cells are left out, since they sit on hold paths.
+# first. Delay cells are left out, since they sit on hold paths, and so are
+# the nets of output ports, whose load the block's models fix.
 proc buffered_nets {net} {
     set found [list $net]
     set pending [list $net]
@@ -82,7 +83,7 @@ proc buffered_nets {net} {
             set inst [$iterm getInst]
             if {[is_buffer $inst] && ![is_new $inst]} {
                 set output [$inst findITerm X]
-                if {[$output getNet] ne "NULL"} {
+                if {[$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] == 0} {
                     lappend found [$output getNet]
                     lappend pending [$output getNet]
                 }

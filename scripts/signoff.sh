@@ -48,10 +48,16 @@ signoff_pid=$!
 
 # RELEASE 1.2, THE ECO ON THIS DATABASE
 step eco make eco NUM_CORES=8
+step eco_views make eco-views NUM_CORES=8
+
+# The ECO's sign-off runs beside its own checks.
+saturation_start=$SECONDS
+signoff run signoff/ldpcd_saturation.toml -j 6 > build/signoff_own/signoff_saturation.log 2>&1 &
+saturation_pid=$!
+
 step eco_floorplan_final env CHECK_DB=build/saturation/6_final.odb CHECK_STAGE=final openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 step eco_clock_tree env CLOCK_REPORT_STAGE=6_final LDPCD_BUILD=build/saturation NUM_CORES=8 openroad -no_init -no_splash -exit scripts/clock_report.tcl
 step eco_reset_x env BUILD_DIR=build/signoff_own/eco_reset_x build/saturation/source/tests/reset_x/run.sh
-step eco_views make eco-views NUM_CORES=8
 step eco_scan_shift make eco-scan-shift NUM_CORES=8
 step eco_models make eco-check-models NUM_CORES=8
 step eco_abutted_pair make eco-check-pair NUM_CORES=8
@@ -60,18 +66,22 @@ step eco_scan_en make eco-check-scan-en NUM_CORES=8
 step eco_proofs build/saturation/source/tests/proofs/run.sh
 step eco_image make eco-image NUM_CORES=8
 
-if wait $signoff_pid; then
-    passed=$((passed + 1))
-    echo "PASS  signoff ($((SECONDS - signoff_start)) s)"
-else
-    failed=$((failed + 1))
-    echo "FAIL  signoff ($((SECONDS - signoff_start)) s), last lines of build/signoff_own/signoff.log:"
-    tail -n 25 build/signoff_own/signoff.log | sed 's/^/      /'
-fi
-tail -n 3 build/signoff_own/signoff.log
-
-step signoff_saturation signoff run signoff/ldpcd_saturation.toml -j 12
-tail -n 3 build/signoff_own/signoff_saturation.log
+# Both sign-off runs end here.
+finish_signoff() {
+    local name=$1 pid=$2 start=$3
+    local log=build/signoff_own/$name.log
+    if wait "$pid"; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/      /'
+    fi
+    tail -n 3 "$log"
+}
+finish_signoff signoff $signoff_pid $signoff_start
+finish_signoff signoff_saturation $saturation_pid $saturation_start
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

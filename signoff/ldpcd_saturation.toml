@@ -130,12 +130,12 @@ built = "$build/views/ldpcd_scan_chains.txt"
 # FROZEN
 # The [frozen] table is in the included ldpcd_saturation_frozen.toml, which
 # make eco-frozen writes from the ECO's removed cells. The bounds follow the
-# resynthesis (run record r15): the cone comparison gives 53 registers, 426
-# gates and 16 tie cells, and removes 252 cells. Added cells may exceed the
-# 495 by the 7 leaf buffers and one repair buffer or diode per new flop.
-# Rerouted nets are bounded by the 1,409 pins that the cones connect, two
+# resynthesis (run record r15): the cone comparison gives 53 registers, 470
+# gates and 16 tie cells, and removes 309 cells. Added cells may exceed the
+# 539 by the 7 leaf buffers and one repair buffer or diode per new flop.
+# Rerouted nets are bounded by the 1,528 pins that the cones connect, two
 # nets per stitched flop, two per leaf buffer and two per pin moved to a
-# buffered copy of its net (299).
+# buffered copy of its net (273).
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -146,11 +146,11 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 252
+max = 309
 
 [[goal]]
 figure = "cells_added"
-max = 555
+max = 599
 
 [[goal]]
 figure = "nets_rerouted"

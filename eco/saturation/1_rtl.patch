@@ -113,7 +113,7 @@ diff -ruN a/rtl/ldpcd_llr_loader.sv b/rtl/ldpcd_llr_loader.sv
  );
  
      typedef enum logic [1:0] {
-@@ -285,4 +286,43 @@
+@@ -285,4 +286,44 @@
      assign buffer_data = {{4{message[1]}}, {4{message[0]}}};
      assign buffer_mask = {2{4'b0001 << hold_lane}};
  
@@ -129,7 +129,8 @@ diff -ruN a/rtl/ldpcd_llr_loader.sv b/rtl/ldpcd_llr_loader.sv
 +        logic [2:0] count;
 +        count = 3'd0;
 +        for (int lane = 0; lane < 4; lane++) begin
-+            if (data[6*lane +: 6] inside {6'b011111, 6'b100001, 6'b100000}) begin
++            if (data[6*lane +: 6] == 6'b011111 || data[6*lane +: 6] == 6'b100001
++                || data[6*lane +: 6] == 6'b100000) begin
 +                count = count + 3'd1;
 +            end
 +        end
