@@ -538,7 +538,12 @@ found with the false paths held back. An endpoint under two exceptions
 counts for each, so the table adds up to 902 endpoints in func (452
 distinct) and 6,660 in shift (5,520 distinct), 7,562 in all.
 
-The sign-off figures give 9 exceptions and 7,565 excepted endpoints. We read
+On release 1.2's database (the ECO run r15) the sign-off figures give 9
+exceptions and 7,756 excepted endpoints, and scan_en reaches 3,509 endpoints
+on core_clk and 923 on ring_clk. The table above was not recounted for it.
+
+The sign-off figures of release 1.1 give 9 exceptions and 7,565 excepted
+endpoints. We read
 the 9 as the six commands above and the three set_case_analysis commands of
 the mode control, which cover no endpoint. The figure of 7,565 equals our
 sum if exception 2 is also credited with the three buffer and multiplexer

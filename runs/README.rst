@@ -7,7 +7,7 @@ own reports at the stage reached; sign-off figures are marked as such. Area
 is the standard-cell area in um2 without fill. A run record (``rNN_*.rst``)
 gives the cause and the fix. ``place.png`` shows r04's placed block and
 ``route.png`` r09c's routed block (r11 and r12 rebuilt that layout);
-``r04/``, ``r08/``, ``r09/``, ``r12/`` and ``r13/`` hold report excerpts. ``make_stamps.rst`` records the check of the rebuild stamps.
+``r04/``, ``r08/``, ``r09/``, ``r12/``, ``r13/``, ``r15/`` and ``r16/`` hold report excerpts and pictures. ``make_stamps.rst`` records the check of the rebuild stamps.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +155,22 @@ gives the cause and the fix. ``place.png`` shows r04's placed block and
      - 525,842 (sign-off)
      - release 1.1: SIGNOFF PASS from a clean checkout of 4e1acd8, every
        project check passed; figures equal to the recorded ones
+   * - r14
+     - GDS, views
+     - +0.512 (flow)
+     - 0.00 (flow)
+     - +0.050 (flow)
+     - 0
+     - 0
+     - 525,842
+     - release 1.1 rebuilt from ee76945 as the ECO's start, byte-equal to r13
+   * - r15
+     - ECO to GDS, views, sign-off figures
+     - +0.470 (sign-off)
+     - 0.00 (sign-off)
+     - +0.041 (sign-off)
+     - 0
+     - 0
+     - 531,543 (sign-off)
+     - release 1.2 as an ECO on r14 (SATURATED), eleven attempts; 580 cells
+       added, 309 removed, none moved or resized
