@@ -174,3 +174,14 @@ gives the cause and the fix. ``place.png`` shows r04's placed block and
      - 531,543 (sign-off)
      - release 1.2 as an ECO on r14 (SATURATED), eleven attempts; 580 cells
        added, 309 removed, none moved or resized
+   * - r16
+     - make signoff, commit bc10ee6
+     - +0.470 (sign-off, ECO)
+     - 0.00 (sign-off)
+     - +0.041 (sign-off, ECO)
+     - 0
+     - 0
+     - 531,538 (sign-off, ECO)
+     - release 1.1 and release 1.2's ECO from a clean checkout: SIGNOFF PASS
+       for both, every project check passed; both layouts byte-equal to r14
+       and r15

@@ -121,8 +121,8 @@ gates' trees have leaves. The 470 gates spread from x = 102 to 1,227 um, with
 the cones they replace, most of them the ring node's read multiplexer. Every
 start cell stayed where it was and kept its size (``cells_moved`` and
 ``cells_resized`` 0): the new cells took sites of the fill, and the repair
-could add buffers only. ``r15/eco.png`` shows the new cells highlighted
-(drawn by ``eco/image.tcl`` on an earlier attempt; r16 draws its own).
+could add buffers only. ``r16/eco.png`` shows the new cells highlighted, on
+r16's database, which equals attempt 11's byte for byte.
 
 The clock tree got seven leaf buffers, copies of the nearest leaf driver
 (sg13g2_buf_16), two under the snapshot gate, two under the status staging

@@ -12,13 +12,16 @@ strap pins.
 
 ## Status
 
-The block is signed off by run r13 (release 1.1): one `make signoff` from a
-clean checkout of commit 4e1acd8 with an empty build folder, at 8 threads.
-The sign-off command printed `SIGNOFF PASS ldpcd`, every project check
-passed, and `signoff run --release` on r13's build folder passed as well.
-Nothing is open, so there is no `signoff/pending` list. The table gives each
-target against the measured figure and the run that gave it; the runs are in
-`runs/README.rst`.
+Release 1.2 (below) is signed off by run r16: one `make signoff` from a clean
+checkout of commit bc10ee6 with an empty build folder, at 8 threads, printed
+`SIGNOFF PASS ldpcd: 32 passed` for release 1.1's database and
+`SIGNOFF PASS ldpcd_saturation: 32 passed` for the ECO built on it, and all
+26 project steps passed. `signoff run signoff/ldpcd_saturation.toml
+--release` on r16's build passed. Nothing is open, so there is no
+`signoff/pending` list. The table gives release 1.1's targets against the
+measured figure and the run that gave it (r13, whose database r14 and r16
+rebuilt byte for byte); the ECO's table is under Release 1.2, and the runs
+are in `runs/README.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,13 +43,76 @@ target against the measured figure and the run that gave it; the runs are in
 | Liberty port arcs against the block, func and shift models | within 5%, three corners | worst 0.08% slow, 0.05% typ, 0.49% fast in both modes | r13, `scripts/check_models.tcl` |
 | scan_en in shift, 16 ns budget against each clock | setup and hold >= 0, slow and fast | 4,379 endpoints; setup +17.986 ns (slow), hold +0.198 ns (fast) | r13, `scripts/scan_en_timing.tcl` |
 | two abutted instances from the views | ring and port budgets met | pass; ring link setup +31.7 ns, hold +0.38 ns (fast) | r13, `scripts/abutted_pair.tcl` |
-| two abutted instances in shift, from the shift models | scan budgets met, chain link holds at fast | pass; chain link hold +0.536 ns with 0.3 ns of core_clk skew | r13, `scripts/abutted_pair.tcl` |
+| two abutted instances in shift, from the shift models | scan budgets met, chain link holds at fast | pass; with the unbuffered link of r13 hold +0.536 ns; with the buffered link of the integration notes +0.406 ns (r14, r16) | r13, r16, `scripts/abutted_pair.tcl` |
 | four instances in a row from the LEF | pins meet, nothing enters a neighbour or the notch | 78 of 78 items | r13, `scripts/row_of_four.py` |
 
 Synthesis gives 20,451 cells (19,090 logic cells), against the plan's
 corrected estimate of about 20,000; nothing was added to reach a size.
 
 ## Releases
+
+### Release 1.2
+
+Release 1.2 adds the register SATURATED (ring address 0x1E): the number of
+channel LLRs taken at the LLR port with the codes +31, -31 or -32, which the
+demodulator's gain control needs, counted since the last core reset and
+read through the status snapshot. The masks of release 1.1 are taken as
+frozen except for the cells that the change needs, so the change is an ECO
+on release 1.1's routed database, and release 1.1's RTL, constraints and
+flow are unchanged:
+
+- `eco/saturation/` holds the change as four patches (RTL, model, cases,
+  bench), which `make eco-source` applies to a copy in the build folder.
+  The specification, the interface notes (register table, Where requests
+  meet) and the design review (S1 to S11) state release 1.2.
+- `make eco` builds release 1.1, synthesizes the patched copy with the
+  flow's settings, and runs `eco/edit.tcl` on a copy of release 1.1's
+  `6_final.odb`: the changed registers are found on netlists without ABC,
+  their cones copied from the mapped netlist with dead gates removed, the
+  new flops made scan flops in a chain of their own clock, hung on the
+  clock tree within the fanout limit of 8, placed in free sites with every
+  start cell held, and routed incrementally. `eco/extract.tcl` and
+  `eco/repair.tcl` extract and repair with buffers only, and the flow's
+  final stage writes the GDS. A database is saved after each step.
+- `signoff/ldpcd_saturation.toml` signs the ECO off with the same locked
+  limits, a `[frozen]` table on release 1.1's database (ports, pins, pin
+  order, outline, placement, clock tree) and bounds on the cells added,
+  removed, moved and resized and the nets rerouted.
+- Release 1.2's Liberty (func and shift, three corners) and chain
+  description are in `views/release_1_2/`. Its LEF equals release 1.1's byte
+  for byte, so the chip places the four instances unchanged. The ring
+  chain grows from 878 to 894 flops.
+- `check-pair` in shift now joins the chains as the chip can route them,
+  with one sg13g2_buf_4 per chain at the notch, and fails on slew or load
+  past the kit's limits or the model's tables (integration notes, Chaining
+  instances).
+
+The ECO was developed in run r15 (eleven attempts, each with its cause) and
+repeated by `make signoff` in run r16; the table below gives the ECO's
+figures.
+
+| target | limit | release 1.2 (ECO) | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS ldpcd_saturation: 32 passed`; `--release` passed | r16 |
+| cycles per iteration / per decided position | <= 528 / <= 2,150 | 524 / 2,121 | r16, signoff bench `workload` |
+| setup, slow corner, 5% OCV, both modes | >= 0 | +0.470 ns | r16, signoff `slack` |
+| hold, every corner | >= 0 | +0.041 ns | r16, signoff `slack` |
+| core clock insertion delay / skew, slow | <= 2.7 / <= 0.6 ns | 2.326 / 0.334 ns | r16, `scripts/clock_report.tcl` |
+| SRAM clock pin to its own registers | <= 0.15 ns | pass, every SRAM input from its own wrapper | r16, `scripts/clock_report.tcl` |
+| frozen against release 1.1 | ports, pins, pin order, outline, placement, clock tree | pass; 0 cells moved, 0 resized | r16, signoff `frozen` |
+| cells removed / added, nets rerouted | <= 309 / <= 599 / <= 2,200 (from the resynthesis) | 309 / 580 / 1,818 | r16, signoff `goals` |
+| equivalence with the resynthesized patched netlist | pass | pass | r16, signoff `equiv` |
+| DRC, LVS, antennas, IR drop, electrical | clean, <= 3% | pass | r16 |
+| bench, coverage, mutants, gate simulation on the patched copy | pass | pass; one survivor, proved unobservable by `tests/proofs` | r16 |
+| LEF | byte-equal to release 1.1 | equal | r16, signoff `rebuilt` |
+| Liberty port arcs against the block, func and shift | within 5%, three corners | worst 0.05% | r16, `scripts/check_models.tcl` |
+| scan shift through every chain | pass | 9 chains, 4,400 flops, ring chain 894 | r16, `scripts/scan_shift` |
+| scan_en in shift | setup and hold >= 0 | 3,509 and 923 endpoints; hold +0.198 ns (fast) | r16, `scripts/scan_en_timing.tcl` |
+| two abutted instances, func and shift | budgets met, chain link judged | pass; chain link hold +0.413 ns at fast, worst slew 0.651 ns, scan_out load 0.101 pF | r16, `scripts/abutted_pair.tcl` |
+| four instances in a row, four-state reset, floorplan | pass | pass | r16 |
+
+Release 1.1 stays buildable from its commit, and `make signoff` builds it
+first, as the ECO's start: r14 rebuilt it byte for byte.
 
 ### Release 1.1
 
@@ -118,10 +184,11 @@ report, a review or a failing test. Changes since the freeze:
 | tests/ | model cases, unit benches, four-instance ring test, four-state reset test |
 | constraints/ | one SDC for the modes `func` and `shift` |
 | flow/ | synthesis configuration and the OpenROAD stages |
-| signoff/ | sign-off configuration, drop sources, locked limits, open items |
+| signoff/ | sign-off configurations (`ldpcd` for release 1.1's database, `ldpcd_saturation` for release 1.2's ECO), drop sources, locked limits, the ECO's generated `[frozen]` table |
 | scripts/ | own checks, the CI driver and the sign-off driver |
 | runs/ | table of runs, run records, layout picture and report excerpts |
-| views/ | hand-off LEF, Liberty for func and shift (slow, typical, fast) and the scan chain description, generated by `make views` from the final database and compared with each rebuild by sign-off |
+| views/ | hand-off LEF, Liberty for func and shift (slow, typical, fast) and the scan chain description, generated by `make views` from the final database and compared with each rebuild by sign-off; `views/release_1_2/` holds release 1.2's Liberty and chain description (its LEF is release 1.1's) |
+| eco/ | the functional ECO: the netlist comparison, the ECO's OpenROAD sessions and make rules, and the patches of each change (`eco/saturation/`) |
 
 ## Tools
 
@@ -138,7 +205,10 @@ It runs the model's self-checks, the unit benches, the four-instance ring
 test, the four-state reset test, `signoff run signoff/ldpcd.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement with its own
 constraint and supply checks, the floorplan check and `signoff run --early` on
-the placed database. It ends with a line `N passed, N failed`.
+the placed database. For release 1.2 it also applies the ECO's patches to a
+copy (`make eco-source`), runs the copy's model tests and `signoff run
+signoff/ldpcd_saturation.toml --only lock,design,bench,coverage,mutants` on
+it. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds the block to GDS and runs the whole sign-off and the
 project's own checks: scan shift through every chain, four-state reset,
@@ -147,7 +217,10 @@ placed and on the final database, the hand-off views with the comparison of
 their Liberty arcs against the block's own timing, two abutted instances
 timed from the views in func and in shift, scan_en timed in shift at every
 corner, four instances placed in a row from the LEF, and the reset mutant
-proofs. It takes about three hours and runs outside CI.
+proofs. It then makes release 1.2's ECO on that database (`make eco`) and
+runs the ECO's sign-off and the same checks on the ECO's database, the
+four-state test and the proofs on the patched copy. It takes about two
+hours at 8 threads and runs outside CI.
 `make views` alone builds the hand-off views (GDS, LEF, Liberty for each
 mode and SPEF at three corners, netlist, SDC by mode, pin order, scan chain
 description) from the final database; the
