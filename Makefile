@@ -52,13 +52,21 @@ FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_ORFS := $(FLOW_BUILD)/orfs
 FLOW_RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_SDC := constraints/ldpcd.sdc
-FLOW_SETUP := flow/setup.tcl $(FLOW_SDC) $(LDPCD_SDC)
+# A speed grade (SPEED GRADE below) adds its settings by stage.
+FLOW_GRADE_SETTINGS := $(if $(LDPCD_GRADE),flow/grade_$(LDPCD_GRADE).tcl)
+FLOW_SETUP := flow/setup.tcl $(FLOW_SDC) $(LDPCD_SDC) $(FLOW_GRADE_SETTINGS)
+
+# A speed grade's core period for synthesis (SPEED GRADE below).
+GRADE_PERIOD_PS_150 := 6666
+GRADE_ABC_CLOCK_PERIOD_IN_PS := $(GRADE_PERIOD_PS_$(LDPCD_GRADE))
 
 # LDPCD_RTL may name a stand-in netlist source instead of rtl/.
 FLOW_ORFS_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ORFS) NUM_CORES=$(NUM_CORES) \
-	$(if $(LDPCD_RTL),LDPCD_RTL="$(LDPCD_RTL)")
-FLOW_OPENROAD := LDPCD_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) openroad -no_init -no_splash -exit
+	$(if $(LDPCD_RTL),LDPCD_RTL="$(LDPCD_RTL)") \
+	$(if $(LDPCD_GRADE),ABC_CLOCK_PERIOD_IN_PS=$(GRADE_ABC_CLOCK_PERIOD_IN_PS) SDC_FILE=$(abspath $(LDPCD_SDC)))
+FLOW_OPENROAD := LDPCD_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) $(if $(LDPCD_GRADE),LDPCD_GRADE=$(LDPCD_GRADE)) \
+	openroad -no_init -no_splash -exit
 
 # Runs a stage script with its log, and shows the log's end if it fails.
 define flow_stage
@@ -77,7 +85,8 @@ endef
 # missing input.
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_SETTINGS = NUM_CORES=$(NUM_CORES) LDPCD_RTL=$(LDPCD_RTL) LDPCD_SDC=$(LDPCD_SDC) \
-	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) ABC_AREA=$(ABC_AREA) SYNTH_HIERARCHICAL=$(SYNTH_HIERARCHICAL)
+	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) ABC_AREA=$(ABC_AREA) SYNTH_HIERARCHICAL=$(SYNTH_HIERARCHICAL)$(if \
+	$(LDPCD_GRADE), LDPCD_GRADE=$(LDPCD_GRADE) ABC_CLOCK_PERIOD_IN_PS=$(GRADE_ABC_CLOCK_PERIOD_IN_PS))
 FLOW_STAMP_NAMES = $(patsubst INPUTS_%,%,$(filter INPUTS_%,$(.VARIABLES)))
 stamp_content = { printf '%s\n' '$(strip $(FLOW_SETTINGS))'; sha256sum $(INPUTS_$(1)); }
 
@@ -98,7 +107,7 @@ global-place: $(FLOW_BUILD)/3_1_place_gp.odb
 place: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/reports/place.png
 
 # SYNTHESIS
-INPUTS_1_synth := $(FLOW_RTL) $(LDPCD_RTL) flow/config.mk $(FLOW_SDC)
+INPUTS_1_synth := $(FLOW_RTL) $(LDPCD_RTL) flow/config.mk $(FLOW_SDC) $(LDPCD_SDC)
 $(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/1_synth.sha
 	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
 	@echo "flow: synthesis"
@@ -439,3 +448,66 @@ eco-frozen: eco
 # The project's checks on the ECO's database.
 eco-check-models eco-check-pair eco-check-row eco-check-scan-en: eco-check-%: eco-views
 	@$(ECO_MAKE) check-$*
+
+# ==============================================================================
+# SPEED GRADE
+# Release 1.3 is release 1.2's design (the sources that make eco-source
+# writes) at a core clock of 150 MHz. The whole flow runs from synthesis in a
+# build folder of its own, with the outline and pins of release 1.1; the
+# grade's settings by stage are in flow/grade_150.tcl and its constraints in
+# constraints/ldpcd_150.sdc. The grade runs at a thread count of its own, so
+# that it can run beside release 1.1, which keeps 8.
+# ==============================================================================
+
+.PHONY: grade-source grade-place grade-global-route grade-ci-place grade-early grade grade-views grade-scan-shift grade-image \
+	grade-check-models grade-check-pair grade-check-row grade-check-scan-en grade-check-floorplan grade-image
+
+GRADE_NAME := 150
+GRADE_BUILD := build/ldpcd_$(GRADE_NAME)
+GRADE_CORES ?= 6
+GRADE_SDC := constraints/ldpcd_$(GRADE_NAME).sdc
+GRADE_CONFIG := signoff/ldpcd_$(GRADE_NAME).toml
+GRADE_MAKE = $(MAKE) --no-print-directory LDPCD_GRADE=$(GRADE_NAME) LDPCD_BUILD=$(GRADE_BUILD) \
+	NUM_CORES=$(GRADE_CORES) LDPCD_SDC=$(GRADE_SDC) \
+	LDPCD_RTL="$$(ls $(abspath $(ECO_SOURCE))/rtl/*.sv | tr '\n' ' ')"
+
+# The grade's design description: release 1.2's, with the grade's core
+# period and constraints. Written again only where it differs.
+grade-source: eco-source
+	@mkdir -p $(GRADE_BUILD)
+	@python3 scripts/grade_design.py $(ECO_SOURCE)/design.json $(GRADE_BUILD)/design.json \
+		--period core_clk=$(GRADE_PERIOD_PS_$(GRADE_NAME)) --sdc $(GRADE_SDC)
+
+grade-place: grade-source
+	@$(GRADE_MAKE) place
+
+grade-global-route: grade-source
+	@$(GRADE_MAKE) global-route
+
+grade-ci-place: grade-source
+	@$(GRADE_MAKE) ci-place
+
+grade-early: grade-source
+	@$(GRADE_MAKE) place
+	signoff run $(GRADE_CONFIG) -j $(GRADE_CORES) --out build/signoff/grade_early --early $(GRADE_BUILD)/3_place.odb
+
+grade: grade-source
+	@$(GRADE_MAKE) backend
+
+grade-views: grade
+	@$(GRADE_MAKE) views
+
+grade-scan-shift: grade-views
+	@$(GRADE_MAKE) scan-shift
+
+grade-check-models grade-check-pair grade-check-row grade-check-scan-en: grade-check-%: grade-views
+	@$(GRADE_MAKE) check-$*
+
+grade-check-floorplan: grade-source
+	@$(GRADE_MAKE) check-floorplan
+
+grade-image: grade
+	@mkdir -p $(GRADE_BUILD)/reports
+	@LDPCD_BUILD=$(abspath $(GRADE_BUILD)) LDPCD_GRADE=$(GRADE_NAME) NUM_CORES=$(GRADE_CORES) QT_QPA_PLATFORM=offscreen \
+		timeout 600 openroad -gui -no_splash scripts/final_image.tcl > $(GRADE_BUILD)/logs/final_image.log 2>&1; \
+		test -f $(GRADE_BUILD)/reports/final.png || { tail -n 30 $(GRADE_BUILD)/logs/final_image.log; exit 1; }

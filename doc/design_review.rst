@@ -299,3 +299,85 @@ taken up, the row says why.
      - minor
      - Both documents give them from release 1.2.
      - the testbench, written from those documents
+
+Release 1.3: 150 MHz grade
+--------------------------
+
+The plan of the 150 MHz grade (the budgets in the specification and the
+floorplan notes, and the grade's constraints) was reviewed before its first
+routed run, by a reviewer who read only the requirements, the specification
+and the plan. The findings are G1 to G8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The grade's first global route overflowed, and every timing remedy
+       adds cells to channels that are already full. The placed utilization
+       may not exceed 54 %.
+     - major
+     - The congestion is traced to its cause before detailed routing, and
+       the remedies with their figures stand in the grade's settings.
+     - global route without overflow, and the floorplan check on the
+       grade's placed database (run records of the grade)
+   * - G2
+     - The SRAM read margin of about +0.5 ns is a placement figure; release
+       1.1's sign-off worst path was +0.512 ns, so an SRAM read may have
+       lost more between placement and sign-off, and the OCV on the
+       unshared clock path adds to it.
+     - major
+     - The worst path of each class is measured on the routed databases of
+       release 1.1 and of the grade, at each corner in a session of its own
+       (``scripts/path_classes.tcl``), and the earlier SRAM clock is decided
+       from those figures.
+     - path classes in the grade's run records; sign-off timing
+   * - G3
+     - An SRAM clocked one whole buffer level earlier can break the skew
+       limit, since release 1.1 leaves 0.259 ns of room.
+     - major
+     - Any offset of the SRAM clock stays within the macro spread of
+       0.15 ns that the clock report checks, which is below that room.
+     - the clock report on the grade's database
+   * - G4
+     - Static IR drop grows with the clock, by 150/140 at the same activity,
+       and the plan gives no figure.
+     - minor
+     - The grade keeps release 1.1's grid. Its drop is judged by sign-off at
+       the grade's workload.
+     - sign-off power grid and IR drop on the grade
+   * - G5
+     - The two scan_en rows of the budget table were wrong: the shift
+       budgets are 23.8 ns (core_clk) and 23.0 ns (ring_clk).
+     - minor
+     - Corrected in the specification.
+     - none needed
+   * - G6
+     - The flow cuts the arrival of scan_en against core_clk at the ring_clk
+       registers, which shift times; the constraints and the specification
+       said that no sign-off mode times it.
+     - minor
+     - The statements are corrected. The difference is that of the two
+       mean clock arrivals on a margin of about 20 ns, so the flow keeps the
+       cut.
+     - sign-off timing in shift on the grade
+   * - G7
+     - The flow times scan_mode, which sign-off holds constant in both
+       modes, while the constraints said that the flow bounds nothing that
+       sign-off leaves free.
+     - minor
+     - The statement is corrected. The budgets stay, because they serve the
+       hold repair of the reset bypass.
+     - none needed
+   * - G8
+     - The abstract could change if the grade's port cells changed the
+       antenna data on a pin.
+     - minor
+     - The grade's LEF is written from its own database and compared with
+       release 1.1's.
+     - the [[rebuilt]] LEF check of the grade's sign-off

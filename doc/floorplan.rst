@@ -497,6 +497,55 @@ site grid, the notch, the rows, the supply net and the vias
 (``ci_checks_bad_macro.txt``). An SDC with a name that matches nothing and
 one without the ring output delays fail ci-place too.
 
+150 MHz grade
+-------------
+
+The 150 MHz grade (release 1.3) keeps the outline, the notch, the ports, the
+pin shapes and the pin order of release 1.1, so its LEF abstract is the
+same file. Everything inside the outline is rebuilt by the whole flow from
+synthesis at 6.666 ns, in ``build/ldpcd_150``, with the settings by stage
+in ``flow/grade_150.tcl``. A stage that the grade file does not name keeps
+the release's value. The budgets are derived in the Elwha-LDPCD
+specification (150 MHz grade).
+
+Three classes of path have little margin at 6.666 ns, and each has its own
+remedy:
+
+* Register paths of release 1.1's worst group (+0.512 ns at 7.142 ns, about
+  +0.04 ns at 6.666 ns). These are repaired by sizing and buffering in the
+  flow's repair steps, with the setup margin of the clock tree stage
+  covering the loss seen at global route. Where a path runs across a
+  channel, the placement of its end cells decides it, so the timing-driven
+  global placement is kept.
+* dec_ready (+0.578 ns at 7.142 ns in the pair check, about +0.10 ns). The
+  input reaches the decision buffer's clock gate and its dec_last and
+  dec_valid registers in channel 0. The gate is clocked ahead of its
+  registers, so its enable has less time than the registers' D inputs.
+  The decision buffer's output and stall stage must be placed against the
+  dec pins on the north edge, over the corridor, and the port buffer sized.
+  An RTL change (a registered dec_ready) would alter the port protocol, so
+  it is not open to the grade.
+* SRAM reads into their DOUT registers (about +0.5 ns). An SRAM clock pin
+  hangs on a leaf of its own branch, so the macro and its registers see the
+  same arrival. Hanging it one buffer level earlier gains that level's delay
+  on every DOUT path and on the input hold of 0.92 ns at the slow corner, and
+  costs the same on the SRAM input setup, which has more than 4 ns. It also
+  adds to the skew, where release 1.1 measured 0.341 ns against 0.6 ns. The
+  flow keeps the leaf hang-up unless the DOUT paths limit after routing.
+
+Routing is the other limit. Release 1.1's global route met no overflow only
+after 7 extra iterations, with 36.5 % of Metal2 and 33.4 % of Metal3 in use
+after the layer adjustments. The channels and the corridor carry every
+signal between the macro rows, so a placement that differs by a few
+percent can overflow there. The grade's first global route did (see the
+run records), and the remedies that were tried at global route are listed
+with their figures in ``flow/grade_150.tcl``.
+
+The flow's constraints for the grade follow the sign-off modes (see the
+specification, Test controls in each mode). The scan_en paths to the
+ring_clk registers get the shift budget, where release 1.2's flow bounded
+them at one core period.
+
 Open points
 -----------
 

@@ -468,6 +468,92 @@ arrival given against the other clock also reaches it. In shift that
 path is timed for setup between the two 40 ns clocks and has no hold check,
 like every path between the clocks (exceptions 3 to 6 below).
 
+In the 140 MHz part's flow constraints the input delay of the test controls
+against core_clk also reaches the ring_clk registers, where the bound of
+exception 3 times it at one core period. No sign-off mode bounds that path
+at one core period. The 150 MHz grade's flow constraints give the test
+controls an input delay against each clock instead, 0 ns against core_clk
+and the shift budget of 16 ns against ring_clk, and cut the arrival against
+one clock at the other clock's registers for setup. The core_clk registers
+then get 6.466 ns, against 23.8 ns in shift, which is conservative and costs
+only the sizing of the two fanout trees. The ring_clk registers get the
+shift budget. Shift also times the cut arrival, between the two 40 ns
+clocks. It differs from the ring_clk one by the difference of the two mean
+clock arrivals (about 0.5 ns) on a margin of about 20 ns, so the flow does
+not bound it. scan_mode, which sign-off holds constant in both modes, takes
+the same budgets in the flow, so that repair sees the reset bypass.
+
+150 MHz grade
+~~~~~~~~~~~~~
+
+Release 1.3 is a speed grade of release 1.2: the same design, outline and
+pins at a core clock of 150 MHz (6.666 ns). At 2,121 cycles per position it
+carries 36 Mb/s of coded data per instance. Every other target stays as for
+the 140 MHz part: the port budgets in ns, the ring and shift clocks at
+25 MHz, the uncertainties and derates, hold at the fast corner, clock
+insertion and skew, IR drop and the checks of the hand-off views. The
+grade's constraints (``constraints/ldpcd_150.sdc``) differ from the part's
+in the core period, in the bound of every path exception below (6.666 ns)
+and in how the flow times the test controls (see Test controls in each
+mode).
+
+The budgets follow from the figures of release 1.1's routed database, which
+release 1.2 keeps outside the ECO's cones, at the slow corner, with the 5 %
+late derate and 0.2 ns of setup uncertainty, which leave 6.466 ns between the
+launch and the capture edge. The worst path of each class was taken by
+``scripts/path_classes.tcl`` on that database with one corner loaded, as
+sign-off times it (run record r17). The right column subtracts the 476 ps by
+which the period shrinks, on a path that keeps its delay.
+
+.. list-table:: Budgets of the 150 MHz grade
+   :header-rows: 1
+
+   * - path
+     - release 1.1 / 1.2 at 7.142 ns
+     - at 6.666 ns
+   * - SRAM read into its DOUT register
+     - clock to DOUT 5.25 to 5.39 ns before derates (5.51 to 5.66 ns
+       with them), +1.007 ns routed (u_bank_k1_j0)
+     - +0.531 ns with the SRAM clock pin on a leaf of its own registers;
+       every ps by which the SRAM is clocked earlier adds to it
+   * - worst register to register (u_check_m1_j0.other_sum_q to
+       u_bank_k2_j0.write_data_q, across the corridor)
+     - +0.512 ns, as sign-off
+     - +0.036 ns
+   * - dec_ready (3.6 ns in) to the enable of the decision buffer's clock
+       gate
+     - +0.516 ns (+0.578 ns in the pair check)
+     - +0.040 ns
+   * - LLR inputs (2.5 ns in) into the port register
+     - 4.44 ns left inside the block
+     - 3.97 ns
+   * - llr_ready (2.5 ns out), from a flop
+     - 4.44 ns
+     - 3.97 ns
+   * - dec_valid, dec_last, dec_data (3.6 ns out), from flops
+     - 3.34 ns
+     - 2.87 ns
+   * - crossings and reset ports, bound of one core period without clock
+       latency
+     - 7.142 ns, about +5.5 ns
+     - 6.666 ns, about +5.0 ns
+   * - scan_en in the flow to the core_clk registers
+     - 6.942 ns after uncertainty
+     - 6.466 ns, against 23.8 ns in shift
+   * - scan_en in the flow to the ring_clk registers
+     - 7.142 ns as a crossing bound, +0.034 ns after the ECO
+     - 23.0 ns, as in shift (40 ns less the 16 ns budget and 1.0 ns of
+       uncertainty)
+   * - SRAM input hold, 0.92 ns at the slow corner
+     - met by hold buffers on every SRAM input
+     - the same, since hold does not depend on the period
+
+The register paths that limit are the worst paths of release 1.1, which
+had the least margin to lose, and dec_ready. The SRAM reads keep about
+half a nanosecond, and the crossings, the ring and the other ports several.
+The plan for each cause is in the Elwha-LDPCD floorplan notes (150 MHz
+grade).
+
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 

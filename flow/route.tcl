@@ -40,10 +40,12 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Every pin is reached through Metal2, so it is kept light. On IHP these
 # adjustments halve the detailed routing time against a flat 0.2.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+foreach {layer adjustment} [grade_setting route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}] {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+foreach {area layer adjustment} [grade_setting route_region_adjustments {}] {
+    set_global_routing_region_adjustment $area -layer $layer -adjustment $adjustment
+}
 
 if {$step eq "global"} {
     # GLOBAL ROUTE
@@ -51,10 +53,10 @@ if {$step eq "global"} {
     # detailed router, with the congestion markers in the report.
     pin_access
     set congestion_markers $report_dir/5_1_congestion_markers.rpt
+    # tee takes the command as a list and substitutes nothing in it.
+    set command [list global_route -congestion_iterations 100 -congestion_report_file $congestion_markers -verbose]
     set failed [catch {
-        tee -file $build_dir/logs/5_1_grt_route.log {
-            global_route -congestion_iterations 100 -congestion_report_file $congestion_markers -verbose
-        }
+        tee -file $build_dir/logs/5_1_grt_route.log $command
     } message]
 
     set table [open $build_dir/logs/5_1_grt_route.log]

@@ -1,5 +1,8 @@
 set repository [file normalize [file join [file dirname [info script]] ..]]
 set sdc $repository/constraints/ldpcd.sdc
+if {[info exists ::env(LDPCD_SDC)]} {
+    set sdc [file normalize $::env(LDPCD_SDC)]
+}
 set path_commands {set_max_delay set_min_delay set_false_path set_multicycle_path}
 
 # EXCEPTIONS AS WRITTEN
@@ -32,6 +35,9 @@ if {[llength $written] == 0} {
 # its own openroad run and the counts are added up here.
 if {![info exists ::env(EXCEPTION_MODE)]} {
     set modes {func shift}
+    if {[info exists ::env(EXCEPTION_MODES)]} {
+        set modes $::env(EXCEPTION_MODES)
+    }
     set lines {}
     puts "mode   # endpoints  exception  \[endpoints by pin\]"
     foreach mode $modes {
