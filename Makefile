@@ -436,11 +436,11 @@ eco-image: eco
 	@LDPCD_BUILD=$(abspath $(ECO_BUILD)) NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_splash eco/image.tcl \
 		> $(ECO_BUILD)/logs/eco_image.log 2>&1; test -f $(ECO_BUILD)/reports/eco.png || { tail -n 30 $(ECO_BUILD)/logs/eco_image.log; exit 1; }
 
-# The [frozen] table of the ECO's sign-off configuration, from the cells that
-# the ECO removed.
+# The [frozen] table of the ECO's sign-off configuration, from the start cells
+# that the cone comparison lets go.
 ECO_FROZEN := signoff/ldpcd_$(ECO_NAME)_frozen.toml
 eco-frozen: eco
-	python3 eco/frozen_toml.py $(ECO_BUILD)/reports/eco_removed_cells.txt --start '$$start/6_final.odb' \
+	python3 eco/frozen_toml.py $(ECO_BUILD)/reports/eco_may_remove.txt --start '$$start/6_final.odb' \
 		--flops 'u_loader.saturated*' 'u_loader.beat_saturated*' 'u_loader.taken_to_*' \
 		$(foreach bit,42 43 44 45 46 47 48 49 50 51 52 53 54 55 56 57,'u_config_crossing.status_staging[$(bit)]$$_DFF_P_') \
 		'u_config_crossing.ring_saturated*' --clock-buffers 'eco_$(ECO_NAME)_clkbuf_*' --output $(ECO_FROZEN)

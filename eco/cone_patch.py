@@ -7,7 +7,9 @@ through the combinational gates, with buffers passed through. An input pin of a
 sequential cell or an output port is changed where its signature differs. Its
 new cone is copied gate by gate, except where the old netlist already has a net
 of the same signature whose driver is still in the routed database: that net is
-reused. The patch is written as JSON for eco/eco.tcl.
+reused. The patch is written as JSON for eco/eco.tcl. The start cells that
+the patch leaves without a load, on the start database's own netlist, are
+written as a report of their own, for the edit to be checked against.
 """
 import argparse
 import hashlib
@@ -242,6 +244,42 @@ class Netlist:
         return signature
 
 
+# START CELLS THAT MAY LEAVE
+def leaving_cells(netlist, released, reused):
+    """Gates of NETLIST whose every load is a released pin or another leaving gate.
+
+    RELEASED holds the (instance, pin) inputs that the patch connects anew and
+    REUSED the (instance, pin) outputs that the new cones read.
+    """
+    outputs = defaultdict(list)
+    for net, (kind, name, pin) in netlist.driver.items():
+        if kind == "cell":
+            outputs[name].append(net)
+    leaving = set()
+
+    def dead(net):
+        if netlist.ports.get(net) == "output":
+            return False
+        kind, name, pin = netlist.driver[net]
+        if (name, pin) in reused:
+            return False
+        return all((load, pin) in released or load in leaving for load, pin in netlist.loads.get(net, []))
+
+    pending = [netlist.cells[name][1][pin] for name, pin in released
+               if name in netlist.cells and pin in netlist.cells[name][1]]
+    while pending:
+        source = netlist.driver.get(pending.pop())
+        if source is None or source[0] != "cell":
+            continue
+        name = source[1]
+        if name in leaving or name.startswith("$assign") or netlist.kind(name) not in ("comb", "buffer", "tie"):
+            continue
+        if all(dead(net) for net in outputs[name]):
+            leaving.add(name)
+            pending.extend(netlist.inputs(name).values())
+    return leaving
+
+
 # PATCH
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
@@ -251,8 +289,10 @@ def main():
     parser.add_argument("--new-generic", required=True, help="the changed RTL's netlist without ABC")
     parser.add_argument("--database-cells", required=True, help="instance and master per line, from the start database")
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--start-final", required=True, help="the start database's own netlist (6_final.v)")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--may-remove", required=True, help="report of the start cells that may leave")
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -402,6 +442,22 @@ def main():
           f"{len(created)} gates to copy, {len(connections)} endpoint pins to connect")
     for register in changed_registers:
         print(f"cone_patch: changed {register}")
+
+    # START CELLS THAT MAY LEAVE
+    # Found on the start database's own netlist, which holds the flow's
+    # buffers too, so that the edit's removals can be checked against it.
+    routed = Netlist(args.start_final, library)
+    released = {(name, pin) for name, pin in changed if name != "port"}
+    references = [cell["pins"][pin] for cell in created.values() for pin in cell["pins"]]
+    references += [connection["ref"] for connection in connections]
+    reused = {(reference[1], reference[2]) for reference in references if reference[0] == "pin"}
+    leaving = leaving_cells(routed, released, reused)
+    reused_cells = leaving_cells(routed, released, set()) - leaving
+    with open(args.may_remove, "w") as file:
+        for name in sorted(leaving):
+            file.write(f"{name} {routed.cells[name][0]}\n")
+    print(f"cone_patch: {len(leaving)} start cells may leave the database, "
+          f"{len(reused_cells)} more stay because the new cones read them")
 
 
 if __name__ == "__main__":

@@ -6,7 +6,8 @@
 ECO_START_BUILD ?= $(abspath build/ldpcd)
 ECO_RESULTS := orfs/results/ihp-sg13g2/ldpcd/base
 ECO_OPENROAD := LDPCD_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) ECO_PREFIX=eco_$(LDPCD_ECO)_ \
-	ECO_START_NETLIST=$(ECO_START_BUILD)/1_synth.v ECO_START_CHAINS=$(ECO_START_BUILD)/reports/scan_chains.txt \
+	ECO_START_NETLIST=$(ECO_START_BUILD)/1_synth.v ECO_START_FINAL=$(ECO_START_BUILD)/6_final.v \
+	ECO_START_CHAINS=$(ECO_START_BUILD)/reports/scan_chains.txt \
 	openroad -no_init -no_splash -exit
 
 $(FLOW_BUILD)/eco_0_start.odb: $(ECO_START_BUILD)/6_final.odb
@@ -29,7 +30,7 @@ $(FLOW_BUILD)/eco_generic.v: $(FLOW_BUILD)/1_synth.v eco/generic_synth.tcl
 
 # EDIT AND ROUTE
 INPUTS_eco_edit := eco/edit.tcl eco/eco_common.tcl eco/cone_patch.py flow/route_common.tcl $(FLOW_SETUP)
-$(FLOW_BUILD)/eco_5_route.odb: $(FLOW_BUILD)/eco_0_start.odb $(FLOW_BUILD)/1_synth.v \
+$(FLOW_BUILD)/eco_5_route.odb: $(FLOW_BUILD)/eco_0_start.odb $(FLOW_BUILD)/1_synth.v $(ECO_START_BUILD)/6_final.v \
 		$(FLOW_BUILD)/eco_start_generic.v $(FLOW_BUILD)/eco_generic.v $(FLOW_STAMPS)/eco_edit.sha
 	@mkdir -p $(FLOW_LOGS)
 	@echo "eco: eco/edit.tcl"

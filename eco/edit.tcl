@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] eco_common.tcl]
 read_stage eco_0_start.odb
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-file delete -force $build_dir/eco_new_cells.txt $build_dir/eco_touched_nets.txt
+file delete -force $build_dir/eco_new_cells.txt $build_dir/eco_touched_nets.txt $report_dir/eco_may_remove.txt
 set new_names [dict create]
 
 # The incremental router follows every change below, to the route.
@@ -29,10 +29,20 @@ exec python3 $project_dir/eco/cone_patch.py \
     --old $::env(ECO_START_NETLIST) --new $build_dir/1_synth.v \
     --old-generic $build_dir/eco_start_generic.v --new-generic $build_dir/eco_generic.v \
     --database-cells $build_dir/eco_start_cells.txt --liberty {*}$liberty \
+    --start-final $::env(ECO_START_FINAL) --may-remove $report_dir/eco_may_remove.txt \
     --prefix ${prefix} --output $build_dir/eco_patch.json >@ stdout
 set patch_file [open $build_dir/eco_patch.json]
 set patch [json::json2dict [read $patch_file]]
 close $patch_file
+
+set may_remove [dict create]
+set may_remove_file [open $report_dir/eco_may_remove.txt]
+foreach line [split [read $may_remove_file] "\n"] {
+    if {[string trim $line] ne ""} {
+        dict set may_remove [lindex [split [string trim $line]] 0] 1
+    }
+}
+close $may_remove_file
 
 # New cells are placed at once, at the core's centre, since the
 # incremental router follows only placed pins. They get their own places
@@ -178,6 +188,20 @@ puts $removed_file [join $removed "\n"]
 close $removed_file
 puts "eco: cones, [llength [dict get $patch new_registers]] registers and [llength [dict get $patch cells]] gates added, $tie_count tie cells, $connections pins connected, [llength $removed] cells removed"
 
+# Every removed start cell must be one that the netlists let go
+# (eco_may_remove.txt of cone_patch.py).
+set live {}
+foreach entry $removed {
+    set name [lindex [split $entry] 0]
+    if {![dict exists $may_remove $name]} {
+        lappend live $name
+    }
+}
+if {[llength $live] > 0} {
+    error "eco: [llength $live] removed start cells are not in eco_may_remove.txt: [join [lrange $live 0 9] {, }]"
+}
+puts "eco: cones, every removed cell is one of the [dict size $may_remove] that may leave"
+
 # First places, at the mean of each new cell's connected pins. Nets of
 # more than 16 pins are left out, and the cells connected only to each
 # other settle over a few rounds.
@@ -258,6 +282,12 @@ foreach name [dict keys $new_names] {
 }
 record_touched
 write_stage eco_1_cones.odb
+
+# A session that tries only the cones and their removals, as a test does,
+# ends here (ECO_EDIT_LAST=cones), since the route after it takes far longer.
+if {[info exists ::env(ECO_EDIT_LAST)] && $::env(ECO_EDIT_LAST) eq "cones"} {
+    exit
+}
 
 # SCAN
 # Each new flop goes into the chain of its own clock, ahead of the

@@ -129,13 +129,15 @@ built = "$build/views/ldpcd_scan_chains.txt"
 
 # FROZEN
 # The [frozen] table is in the included ldpcd_saturation_frozen.toml, which
-# make eco-frozen writes from the ECO's removed cells. The bounds follow the
-# resynthesis (run record r15): the cone comparison gives 53 registers, 470
-# gates and 16 tie cells, and removes 309 cells. Added cells may exceed the
-# 539 by the 7 leaf buffers and one repair buffer or diode per new flop.
-# Rerouted nets are bounded by the 1,528 pins that the cones connect, two
-# nets per stitched flop, two per leaf buffer and two per pin moved to a
-# buffered copy of its net (273).
+# make eco-frozen writes from the start cells that the cone comparison lets go
+# (eco_may_remove.txt, found on the start's netlist before the edit). The
+# bounds follow the resynthesis (run record r15): the cone comparison gives 53
+# registers, 470 gates and 16 tie cells, and lets 309 start cells go, exactly
+# the ones that the edit removes. Added cells may exceed the 539 by the 7 leaf
+# buffers and one repair buffer or diode per new flop. Rerouted nets are
+# bounded by the 1,528 pins that the cones connect, two nets per stitched
+# flop, two per leaf buffer and two per pin moved to a buffered copy of its
+# net (273).
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -155,3 +157,14 @@ max = 599
 [[goal]]
 figure = "nets_rerouted"
 max = 2200
+
+# FAULTS IN THE ECO'S OWN CHECKS
+# The edit runs up to its cones, and its removals must stay among the start
+# cells that the cone comparison lets go (eco_may_remove.txt).
+[[fault]]
+name = "eco_sweep_live_cell"
+build = "python3 tests/faults/eco_sweep_live_cell.py"
+command = "env LDPCD_BUILD=build/saturation NUM_CORES=4 ECO_PREFIX=eco_saturation_ ECO_EDIT_LAST=cones ECO_START_NETLIST=build/ldpcd/1_synth.v ECO_START_FINAL=build/ldpcd/6_final.v openroad -no_init -no_splash -exit eco/edit.tcl"
+says = "eco: 447 removed start cells are not in eco_may_remove.txt"
+needs = ["build/saturation/eco_0_start.odb", "build/saturation/1_synth.v", "build/saturation/eco_start_generic.v",
+         "build/saturation/eco_generic.v", "build/ldpcd/1_synth.v", "build/ldpcd/6_final.v"]
