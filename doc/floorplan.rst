@@ -508,38 +508,47 @@ in ``flow/grade_150.tcl``. A stage that the grade file does not name keeps
 the release's value. The budgets are derived in the Elwha-LDPCD
 specification (150 MHz grade).
 
-Three classes of path have little margin at 6.666 ns, and each has its own
-remedy:
+Two paths of release 1.1 have little margin at 6.666 ns, and a third class
+was checked because it holds the largest cell delay:
 
-* Register paths of release 1.1's worst group (+0.512 ns at 7.142 ns, about
-  +0.04 ns at 6.666 ns). These are repaired by sizing and buffering in the
-  flow's repair steps, with the setup margin of the clock tree stage
-  covering the loss seen at global route. Where a path runs across a
-  channel, the placement of its end cells decides it, so the timing-driven
-  global placement is kept.
-* dec_ready (+0.578 ns at 7.142 ns in the pair check, about +0.10 ns). The
-  input reaches the decision buffer's clock gate and its dec_last and
-  dec_valid registers in channel 0. The gate is clocked ahead of its
-  registers, so its enable has less time than the registers' D inputs.
-  The decision buffer's output and stall stage must be placed against the
-  dec pins on the north edge, over the corridor, and the port buffer sized.
-  An RTL change (a registered dec_ready) would alter the port protocol, so
-  it is not open to the grade.
-* SRAM reads into their DOUT registers (about +0.5 ns). An SRAM clock pin
-  hangs on a leaf of its own branch, so the macro and its registers see the
-  same arrival. Hanging it one buffer level earlier gains that level's delay
-  on every DOUT path and on the input hold of 0.92 ns at the slow corner, and
-  costs the same on the SRAM input setup, which has more than 4 ns. It also
-  adds to the skew, where release 1.1 measured 0.341 ns against 0.6 ns. The
-  flow keeps the leaf hang-up unless the DOUT paths limit after routing.
+* The worst register path, u_check_m1_j0.other_sum_q to
+  u_bank_k2_j0.write_data_q (+0.512 ns at 7.142 ns, +0.036 ns at 6.666 ns),
+  runs from a check half in channel 0 across the corridor to a bank's write
+  register. The flow's repair steps size and buffer it, and the clock tree
+  stage keeps its setup margin of 0.1 ns for the loss seen at global route.
+* dec_ready reaches the enable of the decision buffer's clock gate with
+  +0.516 ns at 7.142 ns (+0.040 ns at 6.666 ns). The gate is clocked ahead
+  of its registers, so its enable has less time than their D inputs. The
+  path is repaired like the others. An RTL change (a registered dec_ready)
+  would alter the port protocol, so it is not open to the grade.
+* The SRAM reads into their DOUT registers keep +0.531 ns at 6.666 ns
+  (+1.007 ns routed at 7.142 ns). An SRAM clock pin hangs on a leaf of its
+  own branch, so the macro and its registers see the same arrival. Hanging it
+  earlier would gain on the DOUT paths and on the input hold of 0.92 ns at
+  the slow corner, cost the same on the SRAM input setup (+4.4 ns), and add
+  to the skew, where release 1.1 leaves 0.259 ns of room and the macro
+  spread limit allows 0.15 ns. The SRAM reads do not limit, so the grade
+  keeps the leaf hang-up.
 
-Routing is the other limit. Release 1.1's global route met no overflow only
-after 7 extra iterations, with 36.5 % of Metal2 and 33.4 % of Metal3 in use
-after the layer adjustments. The channels and the corridor carry every
-signal between the macro rows, so a placement that differs by a few
-percent can overflow there. The grade's first global route did (see the
-run records), and the remedies that were tried at global route are listed
-with their figures in ``flow/grade_150.tcl``.
+Routing limits the grade more than timing. Release 1.1's global route met no
+overflow only after 7 extra iterations. The channels and the corridor carry
+every signal between the macro rows, and the grade's first global route
+ended with 896 overflow after 100 extra iterations (run record r17). Its
+south logic sits further east, under the corridor's mouth, 258 nets cross
+macro row 4 against 189 in release 1.1, and the tree builder left leaf
+buffers of the south region in channel 1 and three clock nets over the
+fanout limit. The grade's settings (``flow/grade_150.tcl``) therefore
+
+* move every leaf buffer that lies more than 100 um from its sinks back to
+  their middle after the tree is built,
+* split every clock net over the fanout limit of 8 with one more level of
+  buffers, and
+* give global route Metal2 and Metal3 about twice the release's capacity
+  (adjustments 0.3, 0.25, 0.1 and 0.1 on Metal2 to Metal5).
+
+A lower placement density, soft blockages in the corridor and a looser
+corridor alone did not clear the overflow, and holding the bank address unit
+on one side of row 4 put more nets across it (r17).
 
 The flow's constraints for the grade follow the sign-off modes (see the
 specification, Test controls in each mode). The scan_en paths to the

@@ -36,6 +36,50 @@ it. The LLR input pins sit on the south edge in the strip just west of the
 notch. The size of the chip's SRAM is not known to us, so its fit in the
 notch is for the chip team to confirm.
 
+Speed grades
+------------
+
+The block comes in two grades with the same function (release 1.2), the
+same outline, notch, pins and pin order, and one abstract
+(``views/ldpcd.lef``). The chip places either grade in the same row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 140 MHz part
+     - 150 MHz grade
+   * - release
+     - 1.2 (release 1.1's layout with the ECO)
+     - 1.3 (a layout of its own)
+   * - core_clk
+     - 7.142 ns
+     - 6.666 ns
+   * - cycles per decided position (testbench), coded rate per instance
+     - 2,121, 33.8 Mb/s
+     - 2,123, 36.2 Mb/s
+   * - constraints for the chip
+     - ``ldpcd_func.sdc``, ``ldpcd_shift.sdc`` of release 1.2
+     - those of the grade's build, with the 6.666 ns core period and bounds
+   * - timing models
+     - ``views/release_1_2``
+     - ``views/release_1_3``
+   * - abstract, pin order
+     - ``views/ldpcd.lef``
+     - the same file
+   * - netlist, SPEF, GDS
+     - of the ECO's build
+     - of the grade's build
+
+* The Liberty models and the SDC files belong to one grade. A chip that swaps
+  the grade swaps both and keeps the LEF.
+* Power follows the clock: at the same work per cycle the grade draws about
+  150/140 of the part's power on the workload. Sign-off measures each grade
+  at its own clock.
+* The ring, the scan shift and the port budgets in ns are the same in both
+  grades, so either grade closes the ring with its neighbours. The pair
+  check of each grade times two abutted instances of that grade.
+
 Clocks and resets
 -----------------
 

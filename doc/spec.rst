@@ -487,8 +487,10 @@ the same budgets in the flow, so that repair sees the reset bypass.
 ~~~~~~~~~~~~~
 
 Release 1.3 is a speed grade of release 1.2: the same design, outline and
-pins at a core clock of 150 MHz (6.666 ns). At 2,121 cycles per position it
-carries 36 Mb/s of coded data per instance. Every other target stays as for
+pins at a core clock of 150 MHz (6.666 ns). The testbench measures 2,123
+cycles per position at 6.666 ns, two more than at 7.142 ns, because the ring
+side of the configuration copy takes a fixed time in ns. The grade carries
+36.2 Mb/s of coded data per instance. Every other target stays as for
 the 140 MHz part: the port budgets in ns, the ring and shift clocks at
 25 MHz, the uncertainties and derates, hold at the fast corner, clock
 insertion and skew, IR drop and the checks of the hand-off views. The
@@ -624,9 +626,51 @@ found with the false paths held back. An endpoint under two exceptions
 counts for each, so the table adds up to 902 endpoints in func (452
 distinct) and 6,660 in shift (5,520 distinct), 7,562 in all.
 
-On release 1.2's database (the ECO run r15) the sign-off figures give 9
-exceptions and 7,756 excepted endpoints, and scan_en reaches 3,509 endpoints
-on core_clk and 923 on ring_clk. The table above was not recounted for it.
+The same script counted the exceptions again on release 1.2's database (the
+ECO as rebuilt in run r17). The 150 MHz grade's database (run r19) was not
+counted. Only the counts that differ from release 1.1's
+are new: the 16 SATURATED snapshot bits under exceptions 3 and 5, the new
+flops with a reset under exceptions 1 and 2 in shift, and their scan enables
+under exceptions 5 and 6.
+
+.. list-table:: Endpoints per exception, func / shift
+   :header-rows: 1
+
+   * - no.
+     - release 1.1
+     - release 1.2
+     - 150 MHz grade
+   * - 1
+     - 6 / 695
+     - 6 / 732
+     - not counted
+   * - 2
+     - 4 / 694
+     - 4 / 731
+     - not counted
+   * - 3
+     - 45 / 45
+     - 61 / 61
+     - not counted
+   * - 4
+     - 401 / 401
+     - 401 / 401
+     - not counted
+   * - 5
+     - 45 / 952
+     - 61 / 984 (923 SCE pins)
+     - not counted
+   * - 6
+     - 401 / 3,873
+     - 401 / 3,910 (3,509 SCE pins)
+     - not counted
+   * - sum
+     - 7,562
+     - 7,753
+     - not counted
+
+The sign-off figure of release 1.2 is 7,756 excepted endpoints, three more
+than the sum, as for release 1.1 below.
 
 The sign-off figures of release 1.1 give 9 exceptions and 7,565 excepted
 endpoints. We read

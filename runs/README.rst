@@ -7,7 +7,7 @@ own reports at the stage reached; sign-off figures are marked as such. Area
 is the standard-cell area in um2 without fill. A run record (``rNN_*.rst``)
 gives the cause and the fix. ``place.png`` shows r04's placed block and
 ``route.png`` r09c's routed block (r11 and r12 rebuilt that layout);
-``r04/``, ``r08/``, ``r09/``, ``r12/``, ``r13/``, ``r15/`` and ``r16/`` hold report excerpts and pictures. ``make_stamps.rst`` records the check of the rebuild stamps.
+``r04/``, ``r08/``, ``r09/``, ``r12/``, ``r13/``, ``r15/``, ``r16/``, ``r17/`` and ``r19/`` hold report excerpts and pictures. ``make_stamps.rst`` records the check of the rebuild stamps.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +185,24 @@ gives the cause and the fix. ``place.png`` shows r04's placed block and
      - release 1.1 and release 1.2's ECO from a clean checkout: SIGNOFF PASS
        for both, every project check passed; both layouts byte-equal to r14
        and r15
+   * - r17
+     - grade to global route; trials at global route
+     - +0.193 (flow, trial L)
+     - 0.00
+     - +0.046 (flow, trial L)
+     - 896 first, 0 in trial L
+     - -
+     - 464,985 (placed)
+     - 150 MHz grade, first pass: global route overflows with release 1.1's
+       settings; trials A to M, L taken; release 1.1 rebuilt byte-equal
+   * - r18
+     - grade through detailed routing; ECO removal check
+     - -0.907 (flow, before repair)
+     - -24.3
+     - +0.010 (flow)
+     - 0
+     - 0
+     - -
+     - grade settings of r17 route clean; release 1.2's ECO with the removal
+       check byte-equal, fault eco_sweep_live_cell caught
+

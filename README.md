@@ -51,6 +51,46 @@ corrected estimate of about 20,000; nothing was added to reach a size.
 
 ## Releases
 
+### Release 1.3: the 150 MHz grade
+
+Release 1.3 is a speed grade of release 1.2: the same function, outline,
+notch, pins and pin order at a core clock of 150 MHz (6.666 ns), which the
+chip places in the same row as the 140 MHz part. Every other target of the
+specification stays as it is. Release 1.2 (release 1.1's masks with the
+ECO) stays as it is, and `make signoff` still builds it.
+
+- The grade implements release 1.2's sources (the copy that
+  `make eco-source` writes) with no change of function. `make grade` runs
+  the whole flow from synthesis at 6.666 ns in `build/ldpcd_150`, at 6
+  threads, with the constraints `constraints/ldpcd_150.sdc` and the settings
+  by stage in `flow/grade_150.tcl`. The flow's stages read the grade's
+  settings and keep the release's own values where the grade sets none, so
+  release 1.1 and the ECO come out byte for byte as before.
+- The budgets at 6.666 ns are derived in the specification (150 MHz grade)
+  from release 1.1's routed database, and the plan for each cause is in the
+  floorplan notes. The design review of that plan added G1 to G8.
+- Routing, not timing, limited the grade: its first global route overflowed
+  (run record r17). The grade moves stray clock leaf buffers back to their
+  sinks, splits clock nets over the fanout limit, and gives global route
+  about twice the release's Metal2 and Metal3 capacity.
+- The flow's constraints time the test controls as the sign-off modes do:
+  scan_en gets the shift budget at the ring_clk registers, where release
+  1.2's flow bounded it at one core period.
+- `signoff/ldpcd_150.toml` signs the grade off with the locked limits of the
+  grade, a `[frozen]` table on release 1.1's database that keeps the ports,
+  pins, pin order and outline, and `[[rebuilt]]` checks of the LEF against
+  `views/ldpcd.lef` and of the grade's Liberty and chain description against
+  `views/release_1_3/`.
+
+Release 1.3 is not signed off. In run r19 (`make signoff` of commit
+8999ea4) the grade's flow, views, LEF (byte-equal to `views/ldpcd.lef`),
+scan shift and floorplan checks passed, with setup +0.091 ns and hold
++0.049 ns in the flow's own timing, and a sign-off run of the grade had
+passed 29 checks (slack, lvs, equiv, electrical, frozen, ir, bench,
+coverage, mutants among them) when the session ended, before drc, goals,
+faults and record. `signoff/pending` lists what is open. Release 1.1 gave
+`SIGNOFF PASS ldpcd: 32 passed` in r19 and came out byte for byte as before.
+
 ### Release 1.2
 
 Release 1.2 adds the register SATURATED (ring address 0x1E): the number of
@@ -68,12 +108,14 @@ flow are unchanged:
 - `make eco` builds release 1.1, synthesizes the patched copy with the
   flow's settings, and runs `eco/edit.tcl` on a copy of release 1.1's
   `6_final.odb`: the changed registers are found on netlists without ABC,
-  their cones copied from the mapped netlist with dead gates removed, the
-  new flops made scan flops in a chain of their own clock, hung on the
-  clock tree within the fanout limit of 8, placed in free sites with every
-  start cell held, and routed incrementally. `eco/extract.tcl` and
-  `eco/repair.tcl` extract and repair with buffers only, and the flow's
-  final stage writes the GDS. A database is saved after each step.
+  their cones copied from the mapped netlist with dead gates removed (the
+  edit stops on any start cell that the cone comparison does not let go,
+  `reports/eco_may_remove.txt`), the new flops made scan flops in a chain
+  of their own clock, hung on the clock tree within the fanout limit of 8,
+  placed in free sites with every start cell held, and routed
+  incrementally. `eco/extract.tcl` and `eco/repair.tcl` extract and repair
+  with buffers only, and the flow's final stage writes the GDS. A database
+  is saved after each step.
 - `signoff/ldpcd_saturation.toml` signs the ECO off with the same locked
   limits, a `[frozen]` table on release 1.1's database (ports, pins, pin
   order, outline, placement, clock tree) and bounds on the cells added,
@@ -208,7 +250,14 @@ constraint and supply checks, the floorplan check and `signoff run --early` on
 the placed database. For release 1.2 it also applies the ECO's patches to a
 copy (`make eco-source`), runs the copy's model tests and `signoff run
 signoff/ldpcd_saturation.toml --only lock,design,bench,coverage,mutants` on
-it. It ends with a line `N passed, N failed`.
+it. For release 1.3 it writes the grade's design description
+(`make grade-source`), runs `signoff run signoff/ldpcd_150.toml --only
+lock,design,bench` (the bench at 6.666 ns), and runs the grade's flow through
+placement at 6 threads in the background, with its constraint and supply
+checks in every mode, the floorplan check and `signoff run --early` on the
+grade's placed database. The grade's coverage and mutants are those of
+release 1.2's design at another clock, and they run in `make signoff`, to
+keep CI near 20 minutes. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds the block to GDS and runs the whole sign-off and the
 project's own checks: scan shift through every chain, four-state reset,
@@ -219,8 +268,10 @@ timed from the views in func and in shift, scan_en timed in shift at every
 corner, four instances placed in a row from the LEF, and the reset mutant
 proofs. It then makes release 1.2's ECO on that database (`make eco`) and
 runs the ECO's sign-off and the same checks on the ECO's database, the
-four-state test and the proofs on the patched copy. It takes about two
-hours at 8 threads and runs outside CI.
+four-state test and the proofs on the patched copy. The 150 MHz grade's
+flow (`make grade`, 6 threads) runs beside release 1.1's from the start, and
+the grade gets its sign-off and the same checks on its own database. It
+takes about three hours and runs outside CI.
 `make views` alone builds the hand-off views (GDS, LEF, Liberty for each
 mode and SPEF at three corners, netlist, SDC by mode, pin order, scan chain
 description) from the final database; the
@@ -231,7 +282,8 @@ A flow stage is redone when the content of its inputs changes, not their
 dates. Each stage depends on a stamp in `build/ldpcd/stamps/` with the SHA-256
 of its scripts, constraints, RTL and configuration and the settings that
 change the result (`NUM_CORES`, `LDPCD_RTL`, `LDPCD_SDC`, `FLOW_HOME`,
-`PDK_ROOT`, `ABC_AREA`, `SYNTH_HIERARCHICAL`). A stamp gets a new date only
+`PDK_ROOT`, `ABC_AREA`, `SYNTH_HIERARCHICAL`, and for a grade `LDPCD_GRADE`
+with its synthesis period). A stamp gets a new date only
 when its content changes, and its stage and every later stage are then
 redone. Touching a file rebuilds nothing, and a build folder restored with its
 dates kept (`tar`, `cp -a`) beside a fresh checkout is reused up to the first
