@@ -1,10 +1,3 @@
-# CONSTRAINTS OF THE 150 MHZ GRADE
-# The 150 MHz grade times release 1.2's design at a core period of 6.666 ns.
-# Every port budget, uncertainty, derate, driver and load is the 140 MHz
-# part's (constraints/ldpcd.sdc); the bounds of the resets and of the
-# crossings follow the core period. The flow mode differs in how it times
-# the test controls (TEST CONTROLS IN THE FLOW below).
-#
 # MODES
 # SIGNOFF_MODE selects func or shift. Without it the flow mode applies, which
 # has the func clocks but leaves scan_en and scan_mode free, so that shift

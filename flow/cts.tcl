@@ -283,6 +283,13 @@ proc driver_of {net} {
     return NULL
 }
 
+# An odb handle names the object's address, which moves from run to run, so
+# lists keyed by handles are put in order of database id to repeat exactly.
+proc by_id {entries} {
+    set keyed [lmap entry $entries {list [[lindex $entry 0] getId] {*}$entry}]
+    return [lmap entry [lsort -integer -unique -index 0 $keyed] {lrange $entry 1 end}]
+}
+
 proc fanout_of {net} {
     set count [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
@@ -418,8 +425,7 @@ foreach wrapper [lsort [dict keys $sram_pins]] {
         lassign [pin_location $driver] x y
         lappend leaves [list $net [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
     }
-    set leaves [lsort -unique -index 0 $leaves]
-    set leaves [lsort -integer -index 1 $leaves]
+    set leaves [lsort -integer -index 1 [by_id $leaves]]
 
     set hung 0
     foreach leaf $leaves {
@@ -522,7 +528,7 @@ for {set round 1} {$round <= 4} {incr round} {
             }
         }
         set leaves {}
-        foreach net [lsort -unique $nets] {
+        foreach net [lmap leaf [by_id [lmap net $nets {list $net}]] {lindex $leaf 0}] {
             set own {}
             set others 0
             foreach pin [get_pins -of_objects [sta_net $net] -filter "direction == input"] {

@@ -1,8 +1,3 @@
-# SETTINGS OF THE 150 MHZ GRADE
-# Release 1.2's design at a core period of 6.666 ns, with the outline, notch,
-# ports and pin shapes of release 1.1. A stage that reads no entry here keeps
-# the release's own value. The trials behind each entry are in run record r17.
-
 # CLOCK TREE
 # The tree builder left leaf buffers of the south region up to 270 um from
 # their sinks, legalized into channel 1 across macro row 4, for example

@@ -43,9 +43,6 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 foreach {layer adjustment} [grade_setting route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}] {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-foreach {area layer adjustment} [grade_setting route_region_adjustments {}] {
-    set_global_routing_region_adjustment $area -layer $layer -adjustment $adjustment
-}
 
 if {$step eq "global"} {
     # GLOBAL ROUTE
