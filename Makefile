@@ -460,7 +460,7 @@ eco-check-models eco-check-pair eco-check-row eco-check-scan-en: eco-check-%: ec
 # ==============================================================================
 
 .PHONY: grade-source grade-place grade-global-route grade-ci-place grade-early grade grade-views grade-scan-shift grade-image \
-	grade-check-models grade-check-pair grade-check-row grade-check-scan-en grade-check-floorplan grade-image
+	grade-check-models grade-check-pair grade-check-row grade-check-scan-en grade-check-floorplan
 
 GRADE_NAME := 150
 GRADE_BUILD := build/ldpcd_$(GRADE_NAME)
@@ -506,8 +506,12 @@ grade-check-models grade-check-pair grade-check-row grade-check-scan-en: grade-c
 grade-check-floorplan: grade-source
 	@$(GRADE_MAKE) check-floorplan
 
+# The final layout and the congestion map of the final global route.
 grade-image: grade
 	@mkdir -p $(GRADE_BUILD)/reports
-	@LDPCD_BUILD=$(abspath $(GRADE_BUILD)) LDPCD_GRADE=$(GRADE_NAME) NUM_CORES=$(GRADE_CORES) QT_QPA_PLATFORM=offscreen \
-		timeout 600 openroad -gui -no_splash scripts/final_image.tcl > $(GRADE_BUILD)/logs/final_image.log 2>&1; \
-		test -f $(GRADE_BUILD)/reports/final.png || { tail -n 30 $(GRADE_BUILD)/logs/final_image.log; exit 1; }
+	@rm -f $(GRADE_BUILD)/reports/final.png $(GRADE_BUILD)/reports/congestion.png
+	@for image in final congestion; do \
+		IMAGE=$$image LDPCD_BUILD=$(abspath $(GRADE_BUILD)) LDPCD_GRADE=$(GRADE_NAME) NUM_CORES=$(GRADE_CORES) QT_QPA_PLATFORM=offscreen \
+			timeout 900 openroad -gui -no_splash scripts/final_image.tcl > $(GRADE_BUILD)/logs/$${image}_image.log 2>&1; \
+		test -f $(GRADE_BUILD)/reports/$$image.png || { tail -n 30 $(GRADE_BUILD)/logs/$${image}_image.log; exit 1; }; \
+	done

@@ -119,6 +119,14 @@ load_ff = 10
 committed = "views/ldpcd.lef"
 built = "$build/views/ldpcd.lef"
 
+[[rebuilt]]
+committed = "views/release_1_3/ldpcd_*.lib"
+built = "$build/views/ldpcd_*.lib"
+
+[[rebuilt]]
+committed = "views/release_1_3/ldpcd_scan_chains.txt"
+built = "$build/views/ldpcd_scan_chains.txt"
+
 # FOOTPRINT
 # The grade's layout is new inside the outline, and its ports, pin shapes
 # and pin order must be release 1.1's.
