@@ -158,7 +158,7 @@ ci-place: $(FLOW_BUILD)/3_1_place_gp.odb
 	@echo "ci-place: passed"
 
 check-floorplan: $(FLOW_BUILD)/3_place.odb
-	@$(FLOW_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/reports/check_floorplan.txt 2>&1; \
+	@CHECK_DB=$(FLOW_BUILD)/3_place.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/reports/check_floorplan.txt 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|SKIP)|check_floorplan' $(FLOW_BUILD)/reports/check_floorplan.txt; exit $$status
 
 # Seeds the missing stamps of a build made before the stamps existed, dating
