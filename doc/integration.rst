@@ -73,9 +73,13 @@ same outline, notch, pins and pin order, and one abstract
 
 * The Liberty models and the SDC files belong to one grade. A chip that swaps
   the grade swaps both and keeps the LEF.
-* Power follows the clock: at the same work per cycle the grade draws about
-  150/140 of the part's power on the workload. Sign-off measures each grade
-  at its own clock.
+* The grade's committed models and chain description come from build A of
+  run r20. Its build repeats exactly, and sign-off compares them with the
+  views of every new build.
+* Sign-off measures each grade's power on the testbench workload at its own
+  clock. The part draws 67.4 mW over 398 us (release 1.1, run r13) and the
+  grade 73.2 mW over 373 us (run r20), about 27 uJ for the same work in
+  both.
 * The ring, the scan shift and the port budgets in ns are the same in both
   grades, so either grade closes the ring with its neighbours. The pair
   check of each grade times two abutted instances of that grade.

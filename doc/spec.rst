@@ -627,11 +627,15 @@ counts for each, so the table adds up to 902 endpoints in func (452
 distinct) and 6,660 in shift (5,520 distinct), 7,562 in all.
 
 The same script counted the exceptions again on release 1.2's database (the
-ECO as rebuilt in run r17). The 150 MHz grade's database (run r19) was not
-counted. Only the counts that differ from release 1.1's
-are new: the 16 SATURATED snapshot bits under exceptions 3 and 5, the new
-flops with a reset under exceptions 1 and 2 in shift, and their scan enables
-under exceptions 5 and 6.
+ECO as rebuilt in run r17), and on the 150 MHz grade's database (run r20).
+Only the counts that differ from release 1.1's are new in release 1.2: the 16
+SATURATED snapshot bits under exceptions 3 and 5, the new flops with a reset
+under exceptions 1 and 2 in shift, and their scan enables under exceptions 5
+and 6. The grade differs from release 1.2 by one endpoint under exception 1
+in shift. Its netlist is synthesized anew, and its reset paths in shift end
+only at RESET_B pins, where release 1.2's also reached one A pin. The grade's
+flow mode adds two setup false paths for the test controls, which the
+sign-off modes do not set.
 
 .. list-table:: Endpoints per exception, func / shift
    :header-rows: 1
@@ -643,31 +647,31 @@ under exceptions 5 and 6.
    * - 1
      - 6 / 695
      - 6 / 732
-     - not counted
+     - 6 / 731
    * - 2
      - 4 / 694
      - 4 / 731
-     - not counted
+     - 4 / 731
    * - 3
      - 45 / 45
      - 61 / 61
-     - not counted
+     - 61 / 61
    * - 4
      - 401 / 401
      - 401 / 401
-     - not counted
+     - 401 / 401
    * - 5
      - 45 / 952
      - 61 / 984 (923 SCE pins)
-     - not counted
+     - 61 / 984 (923 SCE pins)
    * - 6
      - 401 / 3,873
      - 401 / 3,910 (3,509 SCE pins)
-     - not counted
+     - 401 / 3,910 (3,509 SCE pins)
    * - sum
      - 7,562
      - 7,753
-     - not counted
+     - 7,752
 
 The sign-off figure of release 1.2 is 7,756 excepted endpoints, three more
 than the sum, as for release 1.1 below.

@@ -7,7 +7,7 @@ own reports at the stage reached; sign-off figures are marked as such. Area
 is the standard-cell area in um2 without fill. A run record (``rNN_*.rst``)
 gives the cause and the fix. ``place.png`` shows r04's placed block and
 ``route.png`` r09c's routed block (r11 and r12 rebuilt that layout);
-``r04/``, ``r08/``, ``r09/``, ``r12/``, ``r13/``, ``r15/``, ``r16/``, ``r17/`` and ``r19/`` hold report excerpts and pictures. ``make_stamps.rst`` records the check of the rebuild stamps.
+``r04/``, ``r08/``, ``r09/``, ``r12/``, ``r13/``, ``r15/``, ``r16/``, ``r17/``, ``r19/`` and ``r20/`` hold report excerpts and pictures. ``make_stamps.rst`` records the check of the rebuild stamps.
 
 .. list-table::
    :header-rows: 1
@@ -205,4 +205,24 @@ gives the cause and the fix. ``place.png`` shows r04's placed block and
      - -
      - grade settings of r17 route clean; release 1.2's ECO with the removal
        check byte-equal, fault eco_sweep_live_cell caught
+   * - r19
+     - make signoff of 8999ea4 (cut off)
+     - +0.091 (flow, grade)
+     - 0.00
+     - +0.049 (flow, grade)
+     - 0
+     - 0
+     - -
+     - release 1.1 SIGNOFF PASS and byte-equal; grade sign-off passed 29
+       checks before the session ended; grade build not repeatable
+   * - r20
+     - grade GDS twice, sign-off
+     - +0.260 (sign-off)
+     - 0.00 (sign-off)
+     - +0.051 (sign-off)
+     - 0
+     - 0
+     - 532,225 (sign-off)
+     - grade repeats (equal 6_final.def of two builds of 35ba564);
+       SIGNOFF PASS ldpcd_150 with --record on build A; no make signoff
 

@@ -17,8 +17,9 @@ checkout of commit bc10ee6 with an empty build folder, at 8 threads, printed
 `SIGNOFF PASS ldpcd: 32 passed` for release 1.1's database and
 `SIGNOFF PASS ldpcd_saturation: 32 passed` for the ECO built on it, and all
 26 project steps passed. `signoff run signoff/ldpcd_saturation.toml
---release` on r16's build passed. Nothing is open, so there is no
-`signoff/pending` list. The table gives release 1.1's targets against the
+--release` on r16's build passed. Release 1.3, the 150 MHz grade, passed
+sign-off on a build of its own (run r20) but has had no release run, so it is
+not signed off; `signoff/pending` lists what is open. The table gives release 1.1's targets against the
 measured figure and the run that gave it (r13, whose database r14 and r16
 rebuilt byte for byte); the ECO's table is under Release 1.2, and the runs
 are in `runs/README.rst`.
@@ -59,6 +60,8 @@ chip places in the same row as the 140 MHz part. Every other target of the
 specification stays as it is. Release 1.2 (release 1.1's masks with the
 ECO) stays as it is, and `make signoff` still builds it.
 
+![Routed layout of the 150 MHz grade](runs/r20/grade_route.png)
+
 - The grade implements release 1.2's sources (the copy that
   `make eco-source` writes) with no change of function. `make grade` runs
   the whole flow from synthesis at 6.666 ns in `build/ldpcd_150`, at 6
@@ -73,23 +76,44 @@ ECO) stays as it is, and `make signoff` still builds it.
   (run record r17). The grade moves stray clock leaf buffers back to their
   sinks, splits clock nets over the fanout limit, and gives global route
   about twice the release's Metal2 and Metal3 capacity.
+- The grade's build repeats exactly at 6 threads: two builds of commit
+  35ba564 gave equal 6_final.def files (run record r20). Before that commit
+  the clock tree ordered some nets by odb handle, so r18 and r19 differed.
 - The flow's constraints time the test controls as the sign-off modes do:
   scan_en gets the shift budget at the ring_clk registers, where release
   1.2's flow bounded it at one core period.
 - `signoff/ldpcd_150.toml` signs the grade off with the locked limits of the
   grade, a `[frozen]` table on release 1.1's database that keeps the ports,
   pins, pin order and outline, and `[[rebuilt]]` checks of the LEF against
-  `views/ldpcd.lef` and of the grade's Liberty and chain description against
-  `views/release_1_3/`.
+  `views/ldpcd.lef` and of the grade's Liberty (func and shift, three
+  corners) and chain description against `views/release_1_3/`. The committed
+  grade views come from build A of r20.
 
-Release 1.3 is not signed off. In run r19 (`make signoff` of commit
-8999ea4) the grade's flow, views, LEF (byte-equal to `views/ldpcd.lef`),
-scan shift and floorplan checks passed, with setup +0.091 ns and hold
-+0.049 ns in the flow's own timing, and a sign-off run of the grade had
-passed 29 checks (slack, lvs, equiv, electrical, frozen, ir, bench,
-coverage, mutants among them) when the session ended, before drc, goals,
-faults and record. `signoff/pending` lists what is open. Release 1.1 gave
-`SIGNOFF PASS ldpcd: 32 passed` in r19 and came out byte for byte as before.
+| target | limit | measured | commit, run |
+|---|---|---|---|
+| cycles per decided position | <= 2,150 | 2,123 | 35ba564, r20 build A, signoff bench `workload` |
+| setup, slow corner, 5% OCV, both modes | >= 0 at 6.666 ns (func), 40 ns (shift) | +0.260 ns (func), +0.718 ns (shift) | 35ba564, r20 build A, signoff `slack` |
+| hold, every corner | >= 0 | +0.051 ns | 35ba564, r20 build A, signoff `slack` |
+| core clock insertion delay, slow | <= 2.7 ns | 2.385 ns | 35ba564, r20 build A, `scripts/clock_report.tcl` |
+| core clock skew, macros counted | <= 0.6 ns | 0.293 ns | 35ba564, r20 build A, `scripts/clock_report.tcl` |
+| starting utilization | 53% of the notched core, within one point | 53.4% | 35ba564, r20 build A', `scripts/check_floorplan.tcl` |
+| die area, ports, pins, pin order | release 1.1's | equal; LEF byte-equal | 35ba564, r20 build A, signoff `frozen`, `rebuilt` |
+| IR drop | <= 3% per rail | 0.10% (1.19 mV at 73.2 mW) | 35ba564, r20 build A, signoff `ir`, `power` |
+| DRC, LVS, antennas, electrical | clean | pass | 35ba564, r20 build A, signoff |
+| bench, coverage, mutants, gate simulation, equivalence | pass | pass | 35ba564, r20 build A, signoff |
+| scan shift through every chain | pass | 9 chains, no mismatch | 35ba564, r20 build A', `scripts/scan_shift` |
+| Liberty port arcs against the block, func and shift | within 5%, three corners | pass, largest difference 0.23% | 35ba564, r20 build A', `scripts/check_models.tcl` |
+| two abutted instances, four in a row | pass | pass; ring hold +0.396 ns with 0.3 ns skew; 78 of 78 items | 35ba564, r20 build A', `scripts/abutted_pair.tcl`, `scripts/row_of_four.py` |
+
+Release 1.3 is not signed off by a release run. On build A of r20,
+`signoff run signoff/ldpcd_150.toml --record` printed
+`SIGNOFF PASS ldpcd_150: 31 passed; not applicable: levels, faults, record`
+and wrote the grade's rows of `runs/signoff.csv`. One `make signoff` from a
+clean checkout, followed by `--release`, has not been run since that
+change. The grade's model, pair, row and scan_en checks passed on build A'
+of r20. `signoff/pending` lists what is open.
+Release 1.1 gave `SIGNOFF PASS ldpcd: 32 passed` in r19 and came out byte for
+byte as before in r19 and r20.
 
 ### Release 1.2
 
@@ -256,8 +280,10 @@ lock,design,bench` (the bench at 6.666 ns), and runs the grade's flow through
 placement at 6 threads in the background, with its constraint and supply
 checks in every mode, the floorplan check and `signoff run --early` on the
 grade's placed database. The grade's coverage and mutants are those of
-release 1.2's design at another clock, and they run in `make signoff`, to
-keep CI near 20 minutes. It ends with a line `N passed, N failed`.
+release 1.2's design at another clock, and they run in `make signoff`. The
+independent steps run in six lanes side by side, each step with its own log
+in `build/ci/`, and a step that leaves no verdict counts as failed. It ends
+with a line `N passed, N failed`.
 
 `make signoff` rebuilds the block to GDS and runs the whole sign-off and the
 project's own checks: scan shift through every chain, four-state reset,
@@ -271,7 +297,8 @@ runs the ECO's sign-off and the same checks on the ECO's database, the
 four-state test and the proofs on the patched copy. The 150 MHz grade's
 flow (`make grade`, 6 threads) runs beside release 1.1's from the start, and
 the grade gets its sign-off and the same checks on its own database. It
-takes about three hours and runs outside CI.
+takes more than four hours (the grade's flow alone took 3.2 to 3.4 hours
+in r19 and r20) and runs outside CI.
 `make views` alone builds the hand-off views (GDS, LEF, Liberty for each
 mode and SPEF at three corners, netlist, SDC by mode, pin order, scan chain
 description) from the final database; the
