@@ -139,11 +139,16 @@ set_false_path -hold -from $resets
 # CLOCK DOMAIN CROSSINGS
 # core_clk and ring_clk are asynchronous. Every crossing goes through a
 # two-flop synchronizer or a staging register loaded under a synchronized
-# handshake, so a bound of one core period replaces the timed path.
-# In shift the bounds start at the registers, because scan_en has an input
-# delay against each clock. Its arrival against one clock at the other
-# clock's registers is then timed for setup as a path between two 40 ns
-# clocks, and like every path between the clocks it has no hold check.
+# handshake, so a bound of one core period replaces the timed path, and no
+# edge of one clock is a hold edge of the other.
+# In shift both clocks come from the tester with one 40 ns waveform, but the
+# test sequence gives their capture pulses in different tester cycles, never
+# both in one (integration notes, Test mode). A path between the clocks is
+# therefore captured at least one tester cycle after its launch, and has no
+# hold check in shift either. The bounds start at the registers there,
+# because scan_en has an input delay against each clock. Its arrival against
+# one clock at the other clock's registers is then timed for setup as a path
+# between two 40 ns clocks.
 if {$mode eq "shift"} {
     set core_launch [all_registers -clock core_clk]
     set ring_launch [all_registers -clock ring_clk]

@@ -30,25 +30,42 @@ module ldpcd_config_crossing (
     localparam int CONFIG_WIDTH = 384 + 10 + 3;
     localparam int STATUS_WIDTH = 16 + 16 + 8 + 1 + 1;
 
+    // HANDSHAKE SIGNALS
+    logic copy_request;
+    logic copy_acknowledge;
+    logic status_request;
+    logic status_acknowledge;
+
     // RESET STATE OF EACH DOMAIN
-    logic ring_running;        // ring domain, 1 after reset release
-    logic core_running;        // core domain, 1 after reset release
+    // A domain starts running only after the other domain has seen it
+    // stopped and has cleared its own half of both handshakes, so a reset of
+    // any length is seen on both sides before either half acts again.
+    logic ring_running;        // ring domain, 1 once the core side is clear
+    logic core_running;        // core domain, 1 once the ring side is clear
     logic ring_running_seen;   // core domain
     logic core_running_seen;   // ring domain
+    logic ring_clear;          // ring domain: core seen stopped, ring half clear
+    logic core_clear;          // core domain: ring seen stopped, core half clear
+    logic ring_clear_seen;     // core domain
+    logic core_clear_seen;     // ring domain
 
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             ring_running <= 1'b0;
+            ring_clear <= 1'b0;
         end else begin
-            ring_running <= 1'b1;
+            ring_running <= ring_running | core_clear_seen;
+            ring_clear <= !core_running_seen & !copy_acknowledge & !status_request;
         end
     end
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             core_running <= 1'b0;
+            core_clear <= 1'b0;
         end else begin
-            core_running <= 1'b1;
+            core_running <= core_running | ring_clear_seen;
+            core_clear <= !ring_running_seen & !copy_request & !status_acknowledge;
         end
     end
 
@@ -66,11 +83,24 @@ module ldpcd_config_crossing (
         .q     (core_running_seen)
     );
 
+    ldpcd_synchronizer u_ring_clear_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (ring_clear),
+        .q     (ring_clear_seen)
+    );
+
+    ldpcd_synchronizer u_core_clear_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (core_clear),
+        .q     (core_clear_seen)
+    );
+
     assign ring_core_active = core_running_seen;
 
     // CONFIGURATION COPY, CORE REQUEST
     logic copy_wanted;            // copy asked for and not yet ended
-    logic copy_request;
     logic copy_acknowledge_seen;
     logic copy_asking;
     logic copy_capture;
@@ -93,7 +123,8 @@ module ldpcd_config_crossing (
             shadow_valid <= 1'b0;
         end else begin
             copy_wanted <= copy_asking & ring_running_seen & !copy_capture;
-            copy_request <= ring_running_seen & !copy_capture & (copy_request | (copy_asking & !copy_acknowledge_seen));
+            copy_request <= core_running & ring_running_seen & !copy_capture &
+                            (copy_request | (copy_asking & !copy_acknowledge_seen));
             copy_accept <= copy_capture & staged_valid;
             copy_closing <= copy_capture;
             copy_done <= copy_closing | copy_skip;
@@ -103,7 +134,6 @@ module ldpcd_config_crossing (
 
     // CONFIGURATION COPY, RING STAGING
     logic                    copy_request_seen;
-    logic                    copy_acknowledge;
     logic                    copy_load;
     logic                    config_staging_clk;
     logic [CONFIG_WIDTH-1:0] config_staging;
@@ -115,13 +145,13 @@ module ldpcd_config_crossing (
         .q     (copy_request_seen)
     );
 
-    assign copy_load = copy_request_seen & core_running_seen & !copy_acknowledge;
+    assign copy_load = ring_running & copy_request_seen & core_running_seen & !copy_acknowledge;
 
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             copy_acknowledge <= 1'b0;
         end else begin
-            copy_acknowledge <= copy_request_seen & core_running_seen;
+            copy_acknowledge <= ring_running & copy_request_seen & core_running_seen;
         end
     end
 
@@ -167,7 +197,6 @@ module ldpcd_config_crossing (
     assign iterations = shadow[396:394];
 
     // STATUS SNAPSHOT, RING REQUEST
-    logic status_request;
     logic status_acknowledge_seen;
     logic status_capture;
 
@@ -177,14 +206,14 @@ module ldpcd_config_crossing (
         if (!ring_rst_n) begin
             status_request <= 1'b0;
         end else begin
-            status_request <= core_running_seen & !status_capture & (status_request | !status_acknowledge_seen);
+            status_request <= ring_running & core_running_seen & !status_capture &
+                              (status_request | !status_acknowledge_seen);
         end
     end
 
     // STATUS SNAPSHOT, CORE STAGING
     logic                    status_request_seen;
     logic                    status_load;
-    logic                    status_acknowledge;
     logic                    status_staging_clk;
     logic [STATUS_WIDTH-1:0] status_staging;
 
@@ -203,8 +232,9 @@ module ldpcd_config_crossing (
             status_load <= 1'b0;
             status_acknowledge <= 1'b0;
         end else begin
-            status_load <= status_request_seen & ring_running_seen & !status_acknowledge & !status_load;
-            status_acknowledge <= status_request_seen & ring_running_seen & (status_acknowledge | status_load);
+            status_load <= core_running & status_request_seen & ring_running_seen & !status_acknowledge & !status_load;
+            status_acknowledge <= core_running & status_request_seen & ring_running_seen &
+                                  (status_acknowledge | status_load);
         end
     end
 

@@ -43,8 +43,9 @@ reason = "four-phase request and acknowledge of the configuration copy and the s
 
 [[crossing]]
 scheme = "reset"
-from = ["u_config_crossing.core_running", "u_config_crossing.ring_running"]
-reason = "the reset state of each domain, synchronized into the other, holds that side of both handshakes clear"
+from = ["u_config_crossing.core_running", "u_config_crossing.ring_running",
+        "u_config_crossing.core_clear", "u_config_crossing.ring_clear"]
+reason = "the reset state of each domain, and the sign that it has seen the other stopped with its own half of both handshakes clear, each synchronized into the other domain; a domain runs only once the other has seen it stopped"
 
 [[crossing]]
 scheme = "qualified"

@@ -74,9 +74,9 @@ diff -ruN a/rtl/ldpcd_config_crossing.sv b/rtl/ldpcd_config_crossing.sv
 -    localparam int STATUS_WIDTH = 16 + 16 + 8 + 1 + 1;
 +    localparam int STATUS_WIDTH = 16 + 16 + 8 + 1 + 1 + 16;
  
-     // RESET STATE OF EACH DOMAIN
-     logic ring_running;        // ring domain, 1 after reset release
-@@ -216,7 +218,7 @@
+     // HANDSHAKE SIGNALS
+     logic copy_request;
+@@ -246,7 +248,7 @@
      );
  
      always_ff @(posedge status_staging_clk) begin
@@ -85,7 +85,7 @@ diff -ruN a/rtl/ldpcd_config_crossing.sv b/rtl/ldpcd_config_crossing.sv
      end
  
      // STATUS SNAPSHOT, RING REGISTERS
-@@ -243,12 +245,14 @@
+@@ -273,12 +275,14 @@
              ring_frames_cut <= 8'd0;
              ring_shadow_valid <= 1'b0;
              ring_window_busy <= 1'b0;
