@@ -52,9 +52,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_ORFS := $(FLOW_BUILD)/orfs
 FLOW_RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_SDC := constraints/ldpcd.sdc
-# A speed grade (SPEED GRADE below) adds its settings by stage.
-FLOW_GRADE_SETTINGS := $(if $(LDPCD_GRADE),flow/grade_$(LDPCD_GRADE).tcl)
-FLOW_SETUP := flow/setup.tcl $(FLOW_SDC) $(LDPCD_SDC) $(FLOW_GRADE_SETTINGS)
+FLOW_SETUP := flow/setup.tcl $(FLOW_SDC) $(LDPCD_SDC)
 
 # A speed grade's core period for synthesis (SPEED GRADE below).
 GRADE_PERIOD_PS_150 := 6666
@@ -453,9 +451,8 @@ eco-check-models eco-check-pair eco-check-row eco-check-scan-en: eco-check-%: ec
 # SPEED GRADE
 # Release 1.3 is release 1.2's design (the sources that make eco-source
 # writes) at a core clock of 150 MHz. The whole flow runs from synthesis in a
-# build folder of its own, with the outline and pins of release 1.1; the
-# grade's settings by stage are in flow/grade_150.tcl and its constraints in
-# constraints/ldpcd_150.sdc. The grade runs at a thread count of its own, so
+# build folder of its own, with the outline and pins of release 1.1, the
+# flow's settings and the constraints in constraints/ldpcd_150.sdc. The grade runs at a thread count of its own, so
 # that it can run beside release 1.1, which keeps 8.
 # ==============================================================================
 

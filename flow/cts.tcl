@@ -303,84 +303,80 @@ proc fanout_of {net} {
 # LEAVES BACK TO THEIR SINKS
 # The tree builder can put a leaf buffer of the south region inside a macro
 # of row 4, and legalization then moves it into channel 1, so its wire runs
-# round the macro through the corridor. A leaf that lies further than the
-# grade's leaf_to_sinks distance from its sinks goes back to their middle.
-set leaf_distance [grade_setting cts_leaf_to_sinks 0]
-if {$leaf_distance > 0} {
-    set moved 0
-    foreach inst [$block getInsts] {
-        if {![string match "clkbuf_leaf_*" [$inst getName]]} {
-            continue
-        }
-        set net [[$inst findITerm X] getNet]
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [pin_location $iterm] x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                incr count
-            }
-        }
-        if {$count == 0} {
-            continue
-        }
-        set x [expr {$sum_x / $count}]
-        set y [expr {$sum_y / $count}]
-        lassign [pin_location [$inst findITerm X]] leaf_x leaf_y
-        if {abs($leaf_x - $x) + abs($leaf_y - $y) > $leaf_distance * $dbu} {
-            place_at $inst $x $y
-            incr moved
+# round the macro through the corridor, up to 270 um from its sinks. A leaf
+# more than 100 um from the middle of its sinks goes back there.
+set leaf_distance 100
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match "clkbuf_leaf_*" [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [pin_location $iterm] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
         }
     }
-    detailed_placement
-    puts "cts: $moved leaf buffers moved back to their sinks"
+    if {$count == 0} {
+        continue
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    lassign [pin_location [$inst findITerm X]] leaf_x leaf_y
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > $leaf_distance * $dbu} {
+        place_at $inst $x $y
+        incr moved
+    }
 }
+detailed_placement
+puts "cts: $moved leaf buffers moved back to their sinks"
 
 # FANOUT SPLIT
 # The tree builder can leave a gated clock or a region root with more loads
 # than the fanout limit of 8. Such a net gets one level more: its loads are
 # taken in groups of 8, in order of position, and each group gets a buffer
 # at its middle, so every load sees the same extra stage.
-if {[grade_setting cts_split_fanout 0]} {
-    set split 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [pin_location $iterm] x y
-                lappend loads [list $iterm $x $y]
-            }
-        }
-        if {[llength $loads] <= $max_fanout} {
-            continue
-        }
-        set loads [lsort -integer -index 2 [lsort -integer -index 1 $loads]]
-        for {set first 0} {$first < [llength $loads]} {incr first $max_fanout} {
-            set group [lrange $loads $first [expr {$first + $max_fanout - 1}]]
-            set pins {}
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach load $group {
-                lassign $load iterm x y
-                lappend pins [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-            }
-            insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 \
-                -location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]] \
-                -buffer_name clkbuf_split -net_name clknet_split
-            incr split
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [pin_location $iterm] x y
+            lappend loads [list $iterm $x $y]
         }
     }
-    detailed_placement
-    puts "cts: $split buffers split clock nets over the fanout limit"
+    if {[llength $loads] <= $max_fanout} {
+        continue
+    }
+    set loads [lsort -integer -index 2 [lsort -integer -index 1 $loads]]
+    for {set first 0} {$first < [llength $loads]} {incr first $max_fanout} {
+        set group [lrange $loads $first [expr {$first + $max_fanout - 1}]]
+        set pins {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $group {
+            lassign $load iterm x y
+            lappend pins [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 \
+            -location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]] \
+            -buffer_name clkbuf_split -net_name clknet_split
+        incr split
+    }
 }
+detailed_placement
+puts "cts: $split buffers split clock nets over the fanout limit"
 
 # TRUNK
 # The entry buffer drives the corridor trunk alone. Repeaters every 400 um

@@ -38,9 +38,11 @@ set_propagated_clock [all_clocks]
 # TopMetal1 holds the supply straps and TopMetal2 belongs to the chip.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Every pin is reached through Metal2, so it is kept light. On IHP these
-# adjustments halve the detailed routing time against a flat 0.2.
-foreach {layer adjustment} [grade_setting route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}] {
+# Every pin is reached through Metal2, so it is kept lighter than the upper
+# layers. With 0.65, 0.5, 0.15 and 0.15 global route overflowed by about 900
+# after 100 extra iterations, on a band of capacity-free cells along the
+# macro rows; these give Metal2 and Metal3 about twice that capacity.
+foreach {layer adjustment} {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 

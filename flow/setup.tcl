@@ -11,22 +11,6 @@ if {[info exists ::env(LDPCD_SDC)]} {
     set sdc_file $::env(LDPCD_SDC)
 }
 
-# SPEED GRADE
-# LDPCD_GRADE names a speed grade, whose settings by stage are in
-# flow/grade_NAME.tcl. A stage reads each setting through grade_setting,
-# which gives the release's own value where the grade sets none.
-set ::grade_settings [dict create]
-if {[info exists ::env(LDPCD_GRADE)]} {
-    source $project_dir/flow/grade_$::env(LDPCD_GRADE).tcl
-}
-
-proc grade_setting {name default} {
-    if {[dict exists $::grade_settings $name]} {
-        return [dict get $::grade_settings $name]
-    }
-    return $default
-}
-
 # Runs must repeat exactly, so the thread count is fixed by the caller.
 set_thread_count $::env(NUM_CORES)
 

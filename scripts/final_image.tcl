@@ -13,7 +13,7 @@ if {[info exists ::env(IMAGE)]} {
 if {$image eq "congestion"} {
     read_db $build_dir/5_1_grt.odb
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-    foreach {layer adjustment} [grade_setting route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}] {
+    foreach {layer adjustment} {Metal2 0.3 Metal3 0.25 Metal4 0.1 Metal5 0.1} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -congestion_iterations 100 -verbose
