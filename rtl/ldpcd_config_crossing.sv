@@ -44,8 +44,8 @@ module ldpcd_config_crossing (
     logic core_running;        // core domain, 1 once the ring side is clear
     logic ring_running_seen;   // core domain
     logic core_running_seen;   // ring domain
-    logic ring_clear;          // ring domain: core seen stopped, ring half clear
-    logic core_clear;          // core domain: ring seen stopped, core half clear
+    logic ring_clear;          // ring domain: core not seen running, ring half clear
+    logic core_clear;          // core domain: ring not seen running, core half clear
     logic ring_clear_seen;     // core domain
     logic core_clear_seen;     // ring domain
 

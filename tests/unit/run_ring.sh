@@ -100,6 +100,19 @@ if build crossing_tb; then
     run crossing_tb shift_clocks +seed=6 +core_period_ps=40000 +ring_period_ps=40000 +ring_phase_ps=20000
 fi
 
+# CROSSING RESET SWEEP
+# Core pulses at the phases of the crossing runs, then core and ring pulses
+# with a slow core. At 40 ns against 17.9 ns the core period exceeds two ring
+# periods, so a ring reset can start and end between two core edges.
+if build crossing_reset_sweep_tb; then
+    run crossing_reset_sweep_tb phase_0 +seed=1
+    run crossing_reset_sweep_tb phase_1 +seed=2 +core_phase_ps=1234 +ring_phase_ps=17000
+    run crossing_reset_sweep_tb phase_2 +seed=3 +core_phase_ps=5000 +ring_phase_ps=3
+    run crossing_reset_sweep_tb phase_3 +seed=4 +core_phase_ps=2718 +ring_phase_ps=31416
+    run crossing_reset_sweep_tb slow_core +seed=5 +core_period_ps=23300 +ring_period_ps=17900 +ring_sweeps=1
+    run crossing_reset_sweep_tb slower_core +seed=7 +core_period_ps=40000 +ring_period_ps=17900 +ring_sweeps=1
+fi
+
 if [ $broken -ne 0 ]; then
     echo "$broken testbench run(s) did not build or did not report"
     total_failed=$((total_failed + broken))
