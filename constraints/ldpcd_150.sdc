@@ -117,13 +117,13 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_scan_outputs
 #   sizing of the fanout trees at 6.666 ns;
 # - ring_clk registers: the shift budget of 16 ns at 40 ns, as in shift.
 # The arrival against one clock at the other clock's registers is cut for
-# setup, since the crossing bound of one core period would apply to it, as
-# it did in release 1.2's flow. Shift times that arrival between the two
-# 40 ns clocks, where it differs from the own clock's only by the difference
-# of the two mean clock arrivals, on a margin of about 20 ns. Hold keeps the
-# zero minimum delay against each clock, as in shift. scan_mode, which
-# sign-off holds constant in both modes, takes the same budgets, so that
-# repair sees the reset bypass.
+# setup, since the crossing bound of one core period would apply to it.
+# Shift times that arrival between the two 40 ns clocks, where it differs
+# from the own clock's only by the difference of the two mean clock
+# arrivals, on a margin of about 20 ns. Hold keeps the zero minimum delay
+# against each clock, as in shift. scan_mode, which sign-off holds constant
+# in both modes, takes the same budgets, so that repair sees the reset
+# bypass.
 if {$mode eq "flow"} {
     set_input_delay {*}$core_outside 0.0 $test_controls
     set_input_delay {*}$ring_outside -max 16.0 -add_delay $test_controls
