@@ -408,12 +408,22 @@ Test sequence
 3. Set scan_en high and shift: core_clk and ring_clk pulse together at up to
    25 MHz (40 ns). Every clock gate is open, because scan_en is its test
    enable, so every flop shifts at each rising edge.
-4. Set scan_en low and give one capture pulse on both clocks in the same
-   40 ns tester cycle. Each clock gate now follows its functional enable, as
-   loaded by the shift, so a gated register captures only if its enable is
-   high. The paths between the two clocks are bounded at 7.142 ns, so a
-   capture across them is safe in one cycle.
+4. Set scan_en low and capture with one clock at a time: one pulse on
+   core_clk in a 40 ns tester cycle, then one pulse on ring_clk in the next
+   cycle, and never both clocks in one cycle. A pattern may also pulse only
+   one of them. Each clock gate now follows its functional enable, as loaded
+   by the shift, so a gated register captures only if its enable is high.
 5. Set scan_en high again and unload while the next pattern is loaded.
+
+Pattern generation must model the capture in this order. A core_clk
+register fed from a ring_clk register captures the value that the shift
+loaded, and a ring_clk register fed from a core_clk register captures the
+value after the core_clk pulse. No path between the clocks is then launched
+and captured by one pulse, which is why the shift constraints give these
+paths no hold check (specification, Timing exceptions). The two clocks
+reach their registers with different insertion delays, so one pulse on both
+could let a register take a value launched by that same pulse, which no
+check covers.
 
 scan_en must change no earlier than the rising clock edge at the block's
 registers and settle within 16 ns after it, against core_clk for the

@@ -174,17 +174,19 @@ bit 0.
   takes none, and the block may hold two beats beyond the room in its
   buffer. Registering llr_ready costs no throughput, but the sustained rate
   is the loader's (below).
-* llr_ready is low while the core is in reset and in the first cycles after
-  it (the reset synchronizer adds two cycles).
+* llr_ready is low while the core is in reset. It rises at the third
+  core_clk edge after core_rst_n rises, so the first beat is taken at the
+  fourth.
 * After a core reset, and wherever a frame must begin, beats without
-  llr_first are accepted and dropped.
+  llr_first are accepted and dropped at up to one a cycle.
 * The loader runs at most eight positions ahead of the window. It takes no
   beat out of the port register while the next position has no free slot,
   or while it waits for the window to start the frame (positions 4 and later
   of a frame), so llr_ready falls once the skid register fills.
 * The loader takes at most one beat every second cycle; while the variable
   phase reads the buffer of the beat's column, at most one every fourth
-  cycle. Only the first two beats of a burst can come faster.
+  cycle. From an idle port the first three beats of a burst can come in
+  consecutive cycles.
 * An early llr_first (fewer than L positions received) cuts the frame: the
   beat is taken into the port register and held there while the cut frame
   is completed with zero LLRs, and then becomes the first beat of the new
@@ -205,7 +207,8 @@ dec_data and dec_last hold still while dec_ready is low. Positions L-2 and
 L-1 carry termination bits and are not sent.
 
 While dec_ready stays low, the window runs until the last variable phase of
-the next step and waits there with the pipeline drained; nothing is lost.
+the next step that decides a user position, which can be step 0 of the next
+frame, and waits there with the pipeline drained; nothing is lost.
 
 Ring
 ----
@@ -230,10 +233,10 @@ ring_*_first high, then a data flit in the very next ring cycle.
      - register address
 
 * A request with hop count above 0 is forwarded with the count lowered by one.
-* A request with hop count 0 is taken by this node. A write request is
-  forwarded as a write response with its data unchanged, and the register is
-  written when the data flit arrives. A read request is forwarded as a read
-  response whose data flit carries the register.
+* A request with hop count 0 is taken by this node and leaves with only its
+  operation changed (0 to 2, 1 to 3). A write keeps its data, and the
+  register is written when the data flit arrives. A read leaves with the
+  register in its data flit.
 * Responses are forwarded unchanged.
 * A node forwards nothing until it sees a header. A header not followed at
   once by a data flit (ring_in_valid low, or another header) is a cut
@@ -291,7 +294,7 @@ Registers
    * - 0x1D
      - STATUS
      - read only
-     - 0 core out of reset (live), 1 shadow valid, 2 window busy, 15 .. 8 frames cut (snapshot)
+     - 0 core out of reset (live), 1 shadow valid, 2 window busy (from a frame's first step to the end of its last), 15 .. 8 frames cut (snapshot)
      - 0
    * - 0x1E
      - SATURATED
@@ -302,7 +305,9 @@ Registers
 Bits not listed read 0 and ignore writes; so do addresses not listed. Shift
 table entry e is S[e div 6][(e mod 6) div 2][e mod 2]. The snapshot registers
 are refreshed from the core continuously, a few ring cycles apart, and keep
-their last value while the core is in reset. Counters wrap.
+their last value while the core is in reset. A core reset clears FRAMES,
+POSITIONS, the cut count and SATURATED, and the first snapshot after it
+shows the new counts. Counters wrap.
 
 SATURATED exists from release 1.2. In release 1.1 address 0x1E is not listed
 and reads 0. It counts the channel LLRs whose code is +31, -31 or -32, up to
@@ -352,21 +357,28 @@ Transfers during and right after each reset
 
 SATURATED against the LLR port and the snapshot
    A transfer is in the core's count two core cycles after it is taken, and
-   reaches SATURATED with the next snapshot. In traffic the snapshots came at
-   most 6 ring cycles apart in the testbench's ring_regs run, so a read trails the port by a few ring cycles.
-   Once the port is idle, a read taken one snapshot later returns the exact
-   count. A read never mixes two snapshots, and FRAMES, POSITIONS, STATUS bits
+   reaches SATURATED with the next snapshot. While both domains run, the ring
+   takes a snapshot every 6 ring cycles: each direction of the handshake
+   passes a two-flop synchronizer twice, and the core answers within one
+   ring period at 140 MHz. A transfer is therefore in a snapshot taken at
+   most 9 ring cycles later, and a read whose data flit is sampled after
+   that snapshot returns it. Once the port is idle, a read taken one
+   snapshot later returns the exact count. A read never mixes two snapshots, and FRAMES, POSITIONS, STATUS bits
    1 and 2, the cut count and SATURATED of one snapshot are taken at one core
    edge.
 
 SATURATED after each reset
    During a core reset and after it, SATURATED keeps the last snapshot until
-   the ring has seen the core out of reset and taken a new one. That happens
-   by the 7th ring edge after core_rst_n rises (ring edges counted from 1 at
-   the first rising edge after the release). The new value counts only
-   transfers after the reset. After a ring reset the node takes no header at
-   the first two ring edges. A read then returns 0 until the first snapshot,
-   and from the 8th ring edge on the core's count, which the ring reset has
-   not touched. These are the latest edges that the testbench's ring_regs run
-   saw over 24 core and 12 ring resets at 140 MHz. At a 20 ns core period it
-   saw the 9th edge after both.
+   the ring has seen the core out of reset and taken a new one. The new
+   value counts only transfers after the reset. After a ring reset the node
+   takes no header at the first two ring edges, and a read returns 0 until
+   the first snapshot. A read serves the register as it stands before the
+   ring edge at which the node samples the read's data flit. Counting ring
+   edges from 1 at the first rising edge after the reset port rises, a read
+   whose data flit is sampled at the 8th edge or later after a core reset
+   returns the new snapshot, and at the 10th or later after a ring reset or
+   after both returns the core's count, which the ring reset has not
+   touched. These bounds follow from the handshake at a core clock of
+   140 MHz. Each synchronizer on the way that resolves late adds at most one
+   edge, up to three in all, and a slower core clock adds edges (the 12th
+   after both at a 20 ns core period).

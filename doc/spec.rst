@@ -28,15 +28,20 @@ by 256 x 256 circulant permutation matrices.
   circulant slot (k, j).
 * An edge is present when its variable position r - k lies in 0 .. L-1.
   Variables outside the frame are known zeros.
-* Column 0 carries the data. Positions 0 .. L-3 carry 256 user bits each.
-  Column 0 of positions L-2 and L-1 is chosen by the encoder so that check
-  positions L and L+1 are satisfied (the termination), so a frame holds
-  256(L - 2) user bits. Column 1 of every position is parity: check position
-  r determines column 1 of position r through slot (0, 1).
-* The termination system (512 unknowns, check positions L and L+1) has rank
-  508 to 510 with the default table, depending on L mod 8. For the few user
-  words that have no termination, the reference encoder changes the fewest
-  user bits of positions L-4 and L-3 that make one exist (at most 4).
+* Column 0 carries the data. Positions 0 .. L-3 carry 256 user bits each,
+  less the bits that the encoder sets (below). Column 0 of positions L-2 and
+  L-1 is chosen by the encoder so that check positions L and L+1 are
+  satisfied (the termination). Column 1 of every position is parity: check
+  position r determines column 1 of position r through slot (0, 1).
+* With the default table the termination system (512 unknowns, check
+  positions L and L+1) has rank 510 when L mod 8 is 1, 2 or 5, 509 when it
+  is 3, 4 or 6, and 508 when it is 0 or 7. A random user word therefore has
+  a termination with probability 1, 1/2 or 1/4, and at the default L = 16
+  three words in four have none. The reference encoder sets bit 0 of column
+  0 at position L-3 when the rank is 509 or 508, and bit 0 at position L-4
+  as well when it is 508, which always gives a termination. The framer
+  leaves these 0, 1 or 2 bits to the encoder, so a frame carries 256(L - 2)
+  user bits less that many.
 
 The default shift table, loaded by a ring reset, is listed below. Entry
 S[q][k][j] sits at index 6q + 2k + j.
@@ -196,7 +201,7 @@ Window schedule
 ---------------
 
 The window at step t (t = 0 .. L-1) holds variable positions t .. t+3 and
-check positions t .. t+3. Positions at or beyond L are absent: they read no
+check positions t .. t+3. Variable positions at or beyond L are absent: they read no
 LLR, write nothing and give no decisions. Each step runs N iterations (N = 1
 .. 4 from the configuration, 4 after reset), each a check phase followed by a
 variable phase. After the last iteration position t is decided and the window
@@ -430,7 +435,11 @@ own shadow, and at the next frame start it keeps that shadow.
 
 Each domain receives the other's reset state through a synchronizer. While
 either side is in reset, both ends of each handshake are held clear, so no
-half-finished handshake survives the reset.
+half-finished handshake survives the reset. After its reset a domain takes
+part in the handshakes only once the other domain has seen it in reset and
+has cleared its own half of both, which the other domain signals through a
+second synchronizer. A reset of any length is therefore seen on both sides,
+and neither side acts on a request or acknowledge from before it.
 
 Modes are ``func`` and ``shift``. The block has full scan, eight core chains
 and one ring chain, and its clock gates (sg13g2_slgcp_1 behind a wrapper) take
@@ -691,9 +700,9 @@ inputs of exception 1, although they carry no hold check.
      - endpoints
      - protected by
    * - core to ring
-     - first stages of u_copy_request_sync, u_status_acknowledge_sync and
-       u_core_running_sync
-     - 3
+     - first stages of u_copy_request_sync, u_status_acknowledge_sync,
+       u_core_running_sync and u_core_clear_sync
+     - 4
      - two-flop synchronizer
    * - core to ring
      - ring_frames_started, ring_positions_decided, ring_frames_cut,
@@ -702,9 +711,9 @@ inputs of exception 1, although they carry no hold check.
      - 42, 58 from release 1.2
      - status snapshot handshake
    * - ring to core
-     - first stages of u_copy_acknowledge_sync, u_status_request_sync and
-       u_ring_running_sync
-     - 3
+     - first stages of u_copy_acknowledge_sync, u_status_request_sync,
+       u_ring_running_sync and u_ring_clear_sync
+     - 4
      - two-flop synchronizer
    * - ring to core
      - shadow (shift table, frame length, iterations)
@@ -770,7 +779,11 @@ Status snapshot (exceptions 3 and 5)
 
 In shift the crossings keep the same D endpoints, because the flops' D
 checks do not depend on scan_en. No shift path crosses between the domains,
-since every chain stays within one clock. The scan_en arrivals that exceptions
+since every chain stays within one clock. The test sequence gives the
+capture pulses of the two clocks in different tester cycles, core_clk first
+(Elwha-LDPCD integration notes, Test sequence), so a path between the
+clocks is captured at least one 40 ns cycle after its launch, and
+exceptions 5 and 6 remove no hold check that a capture could need. The scan_en arrivals that exceptions
 5 and 6 add in shift are no crossings of data. The tester gives scan_en
 against each clock, and each register's hold check against its own clock's
 budget stays (worst +0.198 ns at the fast corner on core_clk, +0.440 ns on

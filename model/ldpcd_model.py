@@ -241,9 +241,10 @@ def encode(user, table):
     for r in range(length - 2):
         codeword[r, 1] = parity_from_check(r, values, table, length)
 
-    # Where the termination system is short of rank 510, part of the user words leave it without
-    # a solution. The solver then flips as few user bits of positions L-3 and L-4 as it needs
-    # (at most 510 minus the rank), preferring position L-3 and low indices.
+    # Where the termination system is short of rank 510, one user word in two (rank 509) or three
+    # in four (rank 508) leave it without a solution. The solver then sets the user bits of
+    # positions L-3 and L-4 whose columns first complete the rank (510 minus the rank of them,
+    # bit 0 of L-3 and then of L-4 with the default table), whatever the framer put there.
     matrix, constant = termination_system(codeword, table)
     solution, _ = gf2_solve(matrix, constant)
     rank = termination_rank(length, table)
