@@ -2,9 +2,9 @@ include = ["signoff/ldpcd_150.limits.toml", "signoff/power_sources.toml"]
 design = "build/ldpcd_150/design.json"
 patience = 4
 
-# Release 1.3, the 150 MHz grade: release 1.2's design at a core period of
-# 6.666 ns, built by the whole flow in a folder of its own (make grade). The
-# design description is release 1.2's with the grade's periods, which make
+# The 150 MHz grade: the 140 MHz part's design at a core period of 6.666 ns,
+# built by the whole flow in a folder of its own (make grade). The design
+# description is the 140 MHz part's with the grade's periods, which make
 # grade-source writes.
 [vars]
 build = "build/ldpcd_150"
@@ -121,16 +121,17 @@ committed = "views/ldpcd.lef"
 built = "$build/views/ldpcd.lef"
 
 [[rebuilt]]
-committed = "views/release_1_3/ldpcd_*.lib"
+committed = "views/release_1_4_150/ldpcd_*.lib"
 built = "$build/views/ldpcd_*.lib"
 
 [[rebuilt]]
-committed = "views/release_1_3/ldpcd_scan_chains.txt"
+committed = "views/release_1_4_150/ldpcd_scan_chains.txt"
 built = "$build/views/ldpcd_scan_chains.txt"
 
 # FOOTPRINT
 # The grade's layout is new inside the outline, and its ports, pin shapes
-# and pin order must be release 1.1's.
+# and pin order must be those of the database that the 140 MHz part's ECO
+# starts from.
 [frozen]
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]

@@ -2,9 +2,9 @@ include = ["signoff/ldpcd.limits.toml", "signoff/power_sources.toml", "signoff/l
 design = "build/saturation/source/design.json"
 patience = 4
 
-# Release 1.2: the LLR saturation count, made as an ECO on release 1.1's
-# routed database (eco/saturation, make eco). The design is the patched copy
-# of the sources that make eco-source writes.
+# The 140 MHz part: the LLR saturation count, made as an ECO on the routed
+# database of the sources without it (eco/saturation, make eco). The design
+# is the patched copy of the sources that make eco-source writes.
 [vars]
 build = "build/saturation"
 start = "build/ldpcd"
@@ -114,18 +114,18 @@ driver = "sg13g2_buf_2"
 load_ff = 10
 
 # HAND-OFF VIEWS
-# The chip places four instances of release 1.2 where release 1.1 stood, so
-# its abstract must not change.
+# Every part shares one abstract, so the chip places any of them in the
+# same row.
 [[rebuilt]]
 committed = "views/ldpcd.lef"
 built = "$build/views/ldpcd.lef"
 
 [[rebuilt]]
-committed = "views/release_1_2/ldpcd_*.lib"
+committed = "views/release_1_4/ldpcd_*.lib"
 built = "$build/views/ldpcd_*.lib"
 
 [[rebuilt]]
-committed = "views/release_1_2/ldpcd_scan_chains.txt"
+committed = "views/release_1_4/ldpcd_scan_chains.txt"
 built = "$build/views/ldpcd_scan_chains.txt"
 
 # FROZEN
