@@ -35,11 +35,12 @@ set ::cell_slew_limit 2.0
 set ::macro_slew_limit 0.45
 set_max_transition $::cell_slew_limit [current_design]
 
-# Nets with a pin over the limits above.
-proc slew_violator_nets {} {
+# Nets with a pin over the limits above or over a driver's Liberty
+# capacitance limit.
+proc over_limit_nets {} {
     set nets {}
     with_output_to_variable text {
-        report_check_types -max_slew -violators
+        report_check_types -max_slew -max_capacitance -violators
     }
     foreach line [split $text "\n"] {
         if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
@@ -67,7 +68,7 @@ proc slew_violator_nets {} {
 proc strengthen_drivers {round} {
     set upsized 0
     set buffered 0
-    foreach net_name [slew_violator_nets] {
+    foreach net_name [over_limit_nets] {
         set net [get_nets $net_name]
         if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
             puts "eco: $net_name is a clock net, left to the tree"
@@ -110,7 +111,7 @@ proc strengthen_drivers {round} {
 timing_summary $report_dir/5_3_eco_timing_before_$round.rpt
 
 # A round that finds no net over the limits and no negative slack changes nothing.
-set nets_over [llength [slew_violator_nets]]
+set nets_over [llength [over_limit_nets]]
 set worst [tcl::mathfunc::min {*}[lmap {scene check} {slow max fast max slow min fast min} {
     sta::worst_slack_scene $scene $check}]]
 set summary_file $report_dir/5_3_eco_drc_count.rpt
@@ -150,7 +151,7 @@ write_stage 5_3_eco.odb
 # TIMING AFTER THE ROUND
 extract_and_time $build_dir/5_3_eco.spef
 set_max_transition $::cell_slew_limit [current_design]
-set left [llength [slew_violator_nets]]
+set left [llength [over_limit_nets]]
 set summary [open $summary_file [expr {$round == 1 ? "w" : "a"}]]
 puts $summary "round $round: $nets_over nets over the limits before, $left after; drivers upsized [lindex $strengthened 0], buffers inserted [lindex $strengthened 1]; $changed nets routed again"
 puts $summary "round $round: router violations $violations, antenna violations $antennas (after $rounds repair rounds)"
