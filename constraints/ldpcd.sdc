@@ -107,30 +107,11 @@ set_input_delay {*}$ring_outside -min 0.0 $ring_scan_inputs
 set_output_delay {*}$ring_outside -max $scan_budget $ring_scan_outputs
 set_output_delay {*}$ring_outside -min 0.0 $ring_scan_outputs
 
-# TEST CONTROLS IN THE FLOW
 # scan_en and scan_mode reach every scan flop, clock gate and reset bypass.
-# Sign-off holds both at 0 in func; in shift scan_mode is held at 1 and
-# scan_en has the 16 ns scan budget against each clock at 40 ns. The flow
-# gives the registers of each clock a budget from that clock alone:
-# - core_clk registers: the whole core period (6.942 ns after uncertainty)
-#   against 23.8 ns in shift, which is conservative and costs only the
-#   sizing of the fanout trees;
-# - ring_clk registers: the shift budget of 16 ns at 40 ns, as in shift.
-# The arrival against one clock at the other clock's registers is cut for
-# setup, since the crossing bound of one core period would apply to it. With
-# that bound the ECO's new scan flops left the ring_clk staging registers at
-# -0.99 ns, which no sign-off mode sees. Shift times that arrival between the
-# two 40 ns clocks, where it differs from the own clock's only by the
-# difference of the two mean clock arrivals, on a margin of about 20 ns.
-# Hold keeps the zero minimum delay against each clock, as in shift.
-# scan_mode, which sign-off holds constant in both modes, takes the same
-# budgets, so that repair sees the reset bypass.
+# In the flow their fanout trees get the whole core period, so repair still
+# sizes them.
 if {$mode eq "flow"} {
     set_input_delay {*}$core_outside 0.0 $test_controls
-    set_input_delay {*}$ring_outside -max 16.0 -add_delay $test_controls
-    set_input_delay {*}$ring_outside -min 0.0 -add_delay $test_controls
-    set_false_path -setup -from [get_clocks core_clk] -through $test_controls -to [get_clocks ring_clk]
-    set_false_path -setup -from [get_clocks ring_clk] -through $test_controls -to [get_clocks core_clk]
 }
 
 # In shift scan_en takes the 16 ns scan budget. The tester drives it in the

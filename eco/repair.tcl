@@ -58,9 +58,20 @@ if {[catch {
             repair_design -slew_margin 30 -cap_margin 30
             keep_start_sizes $placed
         }
+        # The resizer stops on a net whose global route misses a pin
+        # (RSZ-0074), as on the scan_en trees that the edit loaded with new
+        # scan flops. Buffering ends there, the hold repair still runs, and
+        # sign-off judges what is left.
         if {$worst_setup < 0.1e-9} {
-            repair_timing -setup -setup_margin 0.1 -sequence buffer -skip_pin_swap -skip_gate_cloning \
-                -skip_buffer_removal -verbose
+            if {[catch {repair_timing -setup -setup_margin 0.1 -sequence buffer -skip_pin_swap \
+                    -skip_gate_cloning -skip_buffer_removal -verbose} message]} {
+                if {![string match "*RSZ-0074*" $message]} {
+                    error $message
+                }
+                puts "repair: $message"
+                puts "repair: setup buffering stopped, worst slow setup [format %.3f \
+                    [expr {[sta::worst_slack_scene slow max] * 1e9}]] ns"
+            }
         }
         repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
         keep_start_sizes $placed
