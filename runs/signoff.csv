@@ -16,19 +16,19 @@ ldpcd,timed_endpoints,24452
 ldpcd,wire_length_um,1.6478e+06
 ldpcd_150,bench_cycles_per_iteration,524
 ldpcd_150,bench_cycles_per_position,2123
-ldpcd_150,cell_area_um2,532225
+ldpcd_150,cell_area_um2,533181
 ldpcd_150,core_area_um2,2.51595e+06
 ldpcd_150,die_area_um2,2.5872e+06
-ldpcd_150,excepted_endpoints,7754
+ldpcd_150,excepted_endpoints,7780
 ldpcd_150,exceptions,9
-ldpcd_150,hold_slack_ns,0.050678
+ldpcd_150,hold_slack_ns,0.050281
 ldpcd_150,max_delays_ns,6.666
 ldpcd_150,period_ns,6.666
-ldpcd_150,power_mw,73.1519
-ldpcd_150,setup_slack_ns,0.259863
-ldpcd_150,synth_cells,20668
-ldpcd_150,timed_endpoints,24790
-ldpcd_150,wire_length_um,1.71876e+06
+ldpcd_150,power_mw,73.4452
+ldpcd_150,setup_slack_ns,0.257254
+ldpcd_150,synth_cells,20655
+ldpcd_150,timed_endpoints,24836
+ldpcd_150,wire_length_um,1.60888e+06
 ldpcd_saturation,bench_cycles_per_iteration,524
 ldpcd_saturation,bench_cycles_per_position,2121
 ldpcd_saturation,cell_area_um2,531538
