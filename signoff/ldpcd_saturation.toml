@@ -132,13 +132,13 @@ built = "$build/views/ldpcd_scan_chains.txt"
 # The [frozen] table is in the included ldpcd_saturation_frozen.toml, which
 # make eco-frozen writes from the start cells that the cone comparison lets go
 # (eco_may_remove.txt, found on the start's netlist before the edit). The
-# bounds follow the resynthesis (run record r15): the cone comparison gives 53
-# registers, 470 gates and 16 tie cells, and lets 309 start cells go, exactly
-# the ones that the edit removes. Added cells may exceed the 539 by the 7 leaf
-# buffers and one repair buffer or diode per new flop. Rerouted nets are
-# bounded by the 1,528 pins that the cones connect, two nets per stitched
-# flop, two per leaf buffer and two per pin moved to a buffered copy of its
-# net (273).
+# bounds follow the resynthesis (run record r21, run r24): the cone
+# comparison gives 53 registers, 466 gates and 16 tie cells, and lets 262
+# start cells go, exactly the ones that the edit removes. Added cells may
+# exceed the 535 by the 6 leaf buffers and one repair buffer or diode per new
+# flop. Rerouted nets are bounded by the 1,473 pins that the cones connect,
+# two nets per stitched flop, two per leaf buffer and two per pin moved to a
+# buffered copy of its net (277).
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -149,15 +149,15 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 309
+max = 262
 
 [[goal]]
 figure = "cells_added"
-max = 599
+max = 594
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2200
+max = 2150
 
 # FAULTS IN THE ECO'S OWN CHECKS
 # The edit runs up to its cones, and its removals must stay among the start
