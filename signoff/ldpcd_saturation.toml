@@ -166,6 +166,6 @@ max = 2150
 name = "eco_sweep_live_cell"
 build = "python3 tests/faults/eco_sweep_live_cell.py"
 command = "env LDPCD_BUILD=build/saturation NUM_CORES=4 ECO_PREFIX=eco_saturation_ ECO_EDIT_LAST=cones ECO_START_NETLIST=build/ldpcd/1_synth.v ECO_START_FINAL=build/ldpcd/6_final.v openroad -no_init -no_splash -exit eco/edit.tcl"
-says = "eco: 447 removed start cells are not in eco_may_remove.txt"
+says = "eco: 551 removed start cells are not in eco_may_remove.txt"
 needs = ["build/saturation/eco_0_start.odb", "build/saturation/1_synth.v", "build/saturation/eco_start_generic.v",
          "build/saturation/eco_generic.v", "build/ldpcd/1_synth.v", "build/ldpcd/6_final.v"]
