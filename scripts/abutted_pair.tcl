@@ -547,28 +547,35 @@ if {$port_delays == 0} {
 # The models rely on the timer derating their delay arcs like any cell arc
 # and leaving their check arcs alone. The link between the instances is one
 # clock-to-output arc and one check, so both are compared without and with
-# the derates.
-proc link_path {min_max} {
-    set end [lindex [find_timing_paths -to [get_pins {u_east/ring_in_*}] -path_delay $min_max] 0]
-    if {$end eq ""} {
+# the derates, on the endpoint and edge that are worst without them, since
+# another ring input or the other edge can be worst with them.
+proc link_path {min_max ends edges} {
+    set worst ""
+    foreach edge $edges {
+        set end [lindex [find_timing_paths -${edge}_to $ends -path_delay $min_max] 0]
+        if {$end ne "" && ($worst eq "" || [$end slack] < [lindex $worst 3])} {
+            set worst [list [$end data_arrival_time] [$end margin] [get_full_name [$end pin]] [$end slack] $edge]
+        }
+    }
+    if {$worst eq ""} {
         error "abutted_pair: no $min_max path between the instances"
     }
-    return [list [$end data_arrival_time] [$end margin]]
+    return $worst
 }
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 foreach min_max {max min} {
-    set nominal($min_max) [link_path $min_max]
+    set nominal($min_max) [link_path $min_max [get_pins {u_east/ring_in_*}] {rise fall}]
 }
 set_timing_derate -early $derate(early)
 set_timing_derate -late $derate(late)
 set rule_lines {}
 foreach min_max {max min} bound {late early} check {setup hold} {
-    lassign $nominal($min_max) arrival margin
-    lassign [link_path $min_max] derated_arrival derated_margin
+    lassign $nominal($min_max) arrival margin end_pin slack edge
+    lassign [link_path $min_max [get_pins $end_pin] $edge] derated_arrival derated_margin
     set ratio [expr {$derated_arrival / $arrival}]
-    lappend rule_lines [format "derate rule, %s: clock-to-output %.4f ns without derates, %.4f ns with (x %.4f), %s %.4f ns without, %.4f ns with" \
-                            $bound [expr {$arrival * 1e9}] [expr {$derated_arrival * 1e9}] $ratio \
+    lappend rule_lines [format "derate rule, %s at %s %s: clock-to-output %.4f ns without derates, %.4f ns with (x %.4f), %s %.4f ns without, %.4f ns with" \
+                            $bound $end_pin $edge [expr {$arrival * 1e9}] [expr {$derated_arrival * 1e9}] $ratio \
                             $check [expr {$margin * 1e9}] [expr {$derated_margin * 1e9}]]
     if {abs($ratio - $derate($bound)) > 1e-4 || abs($derated_margin - $margin) > 1e-15} {
         error "abutted_pair: the timer does not derate the model as the integration notes say: [lindex $rule_lines end]"
