@@ -1,19 +1,19 @@
 name,figure,value
 ldpcd,bench_cycles_per_iteration,524
 ldpcd,bench_cycles_per_position,2121
-ldpcd,cell_area_um2,525842
+ldpcd,cell_area_um2,527863
 ldpcd,core_area_um2,2.51595e+06
 ldpcd,die_area_um2,2.5872e+06
-ldpcd,excepted_endpoints,7565
+ldpcd,excepted_endpoints,7589
 ldpcd,exceptions,9
-ldpcd,hold_slack_ns,0.049983
+ldpcd,hold_slack_ns,0.050235
 ldpcd,max_delays_ns,7.142
 ldpcd,period_ns,7.142
-ldpcd,power_mw,67.4029
-ldpcd,setup_slack_ns,0.511651
-ldpcd,synth_cells,20451
-ldpcd,timed_endpoints,24452
-ldpcd,wire_length_um,1.6478e+06
+ldpcd,power_mw,68.7041
+ldpcd,setup_slack_ns,0.262531
+ldpcd,synth_cells,20423
+ldpcd,timed_endpoints,24497
+ldpcd,wire_length_um,1.70368e+06
 ldpcd_150,bench_cycles_per_iteration,524
 ldpcd_150,bench_cycles_per_position,2123
 ldpcd_150,cell_area_um2,533181
