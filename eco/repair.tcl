@@ -29,6 +29,10 @@ if {[catch {
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
     set_max_transition 2.0 [current_design]
+    # Sign-off holds every net to a fanout of 8. The edit leaves nets over it
+    # where a buffer tree has no room for the new loads (eco_edit.log), and
+    # these are buffered here.
+    set_max_fanout 8 [current_design]
     report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
         > $report_dir/eco_setup_slow_before_repair.rpt
     report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 \
@@ -47,14 +51,16 @@ if {[catch {
     set worst_setup [tcl::mathfunc::min [sta::worst_slack_scene slow max] [sta::worst_slack_scene fast max]]
     set worst_hold [tcl::mathfunc::min [sta::worst_slack_scene slow min] [sta::worst_slack_scene fast min]]
     set repaired 0
-    if {$worst_setup < 0.1e-9 || $worst_hold < 0.05e-9 || [sta::max_slew_violation_count] > 0
-        || [sta::max_capacitance_violation_count] > 0} {
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                          + [sta::max_fanout_violation_count]}]
+    if {$worst_setup < 0.1e-9 || $worst_hold < 0.05e-9 || $electrical > 0} {
         set placed [placement_snapshot]
         global_route -start_incremental
         set fill [take_out_fill]
         set held [hold_start_cells]
 
-        if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+        if {$electrical > 0} {
+            puts "repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout misses before repair_design"
             repair_design -slew_margin 30 -cap_margin 30
             keep_start_sizes $placed
         }
