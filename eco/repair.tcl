@@ -21,6 +21,32 @@ proc keep_start_sizes {placed} {
     puts "repair: $restored start cells given their own size back"
 }
 
+# Signal nets with more loads than the limit. The timer's own fanout count
+# crashes in this OpenSTA build (CheckFanouts::check).
+proc nets_over_fanout {limit} {
+    set over 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set loads 0
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                incr loads
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads > $limit} {
+            incr over
+        }
+    }
+    return $over
+}
+
 if {[catch {
     read_stage eco_5_route.odb
     set block [ord::get_db_block]
@@ -52,7 +78,7 @@ if {[catch {
     set worst_hold [tcl::mathfunc::min [sta::worst_slack_scene slow min] [sta::worst_slack_scene fast min]]
     set repaired 0
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-                          + [sta::max_fanout_violation_count]}]
+                          + [nets_over_fanout 8]}]
     if {$worst_setup < 0.1e-9 || $worst_hold < 0.05e-9 || $electrical > 0} {
         set placed [placement_snapshot]
         global_route -start_incremental
@@ -60,7 +86,7 @@ if {[catch {
         set held [hold_start_cells]
 
         if {$electrical > 0} {
-            puts "repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout misses before repair_design"
+            puts "repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and [nets_over_fanout 8] fanout misses before repair_design"
             repair_design -slew_margin 30 -cap_margin 30
             keep_start_sizes $placed
         }
