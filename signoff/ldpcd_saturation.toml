@@ -137,8 +137,8 @@ built = "$build/views/ldpcd_scan_chains.txt"
 # start cells go, exactly the ones that the edit removes. Added cells may
 # exceed the 535 by the 6 leaf buffers and one repair buffer or diode per new
 # flop. Rerouted nets are bounded by the 1,473 pins that the cones connect,
-# two nets per stitched flop, two per leaf buffer and two per pin moved to a
-# buffered copy of its net (277).
+# two nets per stitched flop, two per leaf buffer, two per pin moved to a
+# buffered copy of its net (277) and two per repair cell (24).
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -157,7 +157,7 @@ max = 594
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2150
+max = 2200
 
 # FAULTS IN THE ECO'S OWN CHECKS
 # The edit runs up to its cones, and its removals must stay among the start
