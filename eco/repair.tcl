@@ -89,6 +89,20 @@ if {[catch {
             puts "repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and [nets_over_fanout 8] fanout misses before repair_design"
             repair_design -slew_margin 30 -cap_margin 30
             keep_start_sizes $placed
+
+            # repair_design builds its fanout trees of sg13g2_buf_1, which on
+            # the reset trees left the new flops' recovery in shift 0.070 ns
+            # short (core_rst_n to u_loader.saturated[9]). Its buffers take
+            # sg13g2_buf_4.
+            set strengthened 0
+            foreach inst [$block getInsts] {
+                if {![dict exists $placed [$inst getName]]
+                    && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+                    incr strengthened
+                }
+            }
+            puts "repair: $strengthened buffers of repair_design made sg13g2_buf_4"
         }
         # The resizer stops on a net whose global route misses a pin
         # (RSZ-0074), as on the scan_en trees that the edit loaded with new
