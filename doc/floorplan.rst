@@ -280,9 +280,9 @@ after global placement:
    * - chains
      - flops
    * - 0 to 7 (core_clk)
-     - 409 or 410 each
+     - 433 to 435 each
    * - 8 (ring_clk)
-     - 878
+     - 881
 
 Flow
 ----
@@ -500,13 +500,11 @@ one without the ring output delays fail ci-place too.
 150 MHz grade
 -------------
 
-The 150 MHz grade (release 1.3) keeps the outline, the notch, the ports, the
-pin shapes and the pin order of release 1.1, so its LEF abstract is the
-same file. Everything inside the outline is rebuilt by the whole flow from
-synthesis at 6.666 ns, in ``build/ldpcd_150``, with the settings by stage
-in ``flow/grade_150.tcl``. A stage that the grade file does not name keeps
-the release's value. The budgets are derived in the Elwha-LDPCD
-specification (150 MHz grade).
+The 150 MHz grade keeps the outline, the notch, the ports, the pin shapes
+and the pin order of the 140 MHz part, so its LEF abstract is the same
+file. Everything inside the outline is rebuilt by the whole flow from
+synthesis at 6.666 ns, in ``build/ldpcd_150``, with the flow's settings.
+The budgets are derived in the Elwha-LDPCD specification (150 MHz grade).
 
 Two paths of release 1.1 have little margin at 6.666 ns, and a third class
 was checked because it holds the largest cell delay:
@@ -537,14 +535,17 @@ ended with 896 overflow after 100 extra iterations (run record r17). Its
 south logic sits further east, under the corridor's mouth, 258 nets cross
 macro row 4 against 189 in release 1.1, and the tree builder left leaf
 buffers of the south region in channel 1 and three clock nets over the
-fanout limit. The grade's settings (``flow/grade_150.tcl``) therefore
+fanout limit. The 140 MHz part's global route overflowed in the same way
+(925) once the crossing gained its reset handshake flops, with 11 leaf
+buffers up to 215 um from their sinks (run record r21). The flow therefore
 
 * move every leaf buffer that lies more than 100 um from its sinks back to
   their middle after the tree is built,
 * split every clock net over the fanout limit of 8 with one more level of
   buffers, and
-* give global route Metal2 and Metal3 about twice the release's capacity
-  (adjustments 0.3, 0.25, 0.1 and 0.1 on Metal2 to Metal5).
+* give global route Metal2 and Metal3 about twice their former capacity
+  (adjustments 0.3, 0.25, 0.1 and 0.1 on Metal2 to Metal5, against 0.65,
+  0.5, 0.15 and 0.15).
 
 A lower placement density, soft blockages in the corridor and a looser
 corridor alone did not clear the overflow, and holding the bank address unit
@@ -552,8 +553,8 @@ on one side of row 4 put more nets across it (r17).
 
 The flow's constraints for the grade follow the sign-off modes (see the
 specification, Test controls in each mode). The scan_en paths to the
-ring_clk registers get the shift budget, where release 1.2's flow bounded
-them at one core period.
+ring_clk registers get the shift budget, where the 140 MHz part's flow
+bounds them at one core period.
 
 Open points
 -----------

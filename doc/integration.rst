@@ -39,7 +39,7 @@ notch is for the chip team to confirm.
 Speed grades
 ------------
 
-The block comes in two grades with the same function (release 1.2), the
+The block comes in two grades with the same function (release 1.4), the
 same outline, notch, pins and pin order, and one abstract
 (``views/ldpcd.lef``). The chip places either grade in the same row.
 
@@ -49,9 +49,9 @@ same outline, notch, pins and pin order, and one abstract
    * - item
      - 140 MHz part
      - 150 MHz grade
-   * - release
-     - 1.2 (release 1.1's layout with the ECO)
-     - 1.3 (a layout of its own)
+   * - layout
+     - the saturation ECO on the routed database of the sources without it
+     - a layout of its own from synthesis
    * - core_clk
      - 7.142 ns
      - 6.666 ns
@@ -59,11 +59,11 @@ same outline, notch, pins and pin order, and one abstract
      - 2,121, 33.8 Mb/s
      - 2,123, 36.2 Mb/s
    * - constraints for the chip
-     - ``ldpcd_func.sdc``, ``ldpcd_shift.sdc`` of release 1.2
+     - ``ldpcd_func.sdc``, ``ldpcd_shift.sdc`` of the ECO's build
      - those of the grade's build, with the 6.666 ns core period and bounds
    * - timing models
-     - ``views/release_1_2``
-     - ``views/release_1_3``
+     - ``views/release_1_4``
+     - ``views/release_1_4_150``
    * - abstract, pin order
      - ``views/ldpcd.lef``
      - the same file
@@ -73,13 +73,12 @@ same outline, notch, pins and pin order, and one abstract
 
 * The Liberty models and the SDC files belong to one grade. A chip that swaps
   the grade swaps both and keeps the LEF.
-* The grade's committed models and chain description come from build A of
-  run r20. Its build repeats exactly, and sign-off compares them with the
-  views of every new build.
+* The committed models and chain descriptions come from the builds of run
+  r24. The builds repeat exactly, and sign-off compares the committed views
+  with those of every new build.
 * Sign-off measures each grade's power on the testbench workload at its own
-  clock. The part draws 67.4 mW over 398 us (release 1.1, run r13) and the
-  grade 73.2 mW over 373 us (run r20), about 27 uJ for the same work in
-  both.
+  clock. The part draws 68.9 mW over 398 us and the grade 73.4 mW over
+  373 us (run r24), about 27 uJ for the same work in both.
 * The ring, the scan shift and the port budgets in ns are the same in both
   grades, so either grade closes the ring with its neighbours. The pair
   check of each grade times two abutted instances of that grade.
@@ -360,26 +359,29 @@ to the next.
    * - chain
      - scan_in, scan_out
      - clock
-     - flops
+     - flops, 140 MHz part
+     - flops, 150 MHz grade
    * - 0 to 7
      - scan_in[0..7], scan_out[0..7]
      - core_clk, rising edge
-     - 433 to 435 each (435, 433, 433, 435, 433, 434, 433, 433)
+     - 433 to 468 (434, 434, 434, 468, 435, 437, 433, 434)
+     - 438 to 440 (439, 439, 438, 440, 438, 438, 439, 438)
    * - 8
      - scan_in[8], scan_out[8]
      - ring_clk, rising edge
-     - 878
+     - 897
+     - 897
 
-A load takes 878 shift cycles, set by the ring chain, and the core chains
-are padded at their scan_in end. Release 1.2 adds 53 flops, each ahead of
-the nearest flop of its own clock (see the ECO run record r15). Its chains
-hold the lengths that its own ``ldpcd_scan_chains.txt`` gives (the ring
-chain 894), so a load takes 894 shift cycles there. Release 1.2's views are
-in ``views/release_1_2``, and its abstract is release 1.1's. The chain description
+A load takes 897 shift cycles in either part, set by the ring chain, and
+the core chains are padded at their scan_in end. In the 140 MHz part the
+saturation ECO puts its 53 flops each ahead of the nearest flop of its own
+clock, which lengthens chain 3. Each part's own ``ldpcd_scan_chains.txt``
+(``views/release_1_4``, ``views/release_1_4_150``) gives its chains, and
+both parts share one abstract. The chain description
 ``ldpcd_scan_chains.txt`` lists every chain with its ports, clock, edge,
 length and flops in shift order. Each chain begins with a line
 ``chain <index> <scan input> <scan output> <clock> <edge> <length>`` (for
-example ``chain 8 scan_in[8] scan_out[8] ring_clk rise 878``), followed by
+example ``chain 8 scan_in[8] scan_out[8] ring_clk rise 897``), followed by
 one line ``<position> <instance>`` per flop. Position 0 is loaded from the
 scan input and the last position drives the scan output. Instances are
 named as in ``ldpcd.v``, an escaped identifier without its backslash.

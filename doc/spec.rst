@@ -459,7 +459,8 @@ constraints (``flow``) that leaves both test controls free.
      - 0 by case analysis. The reset synchronizers drive the resets.
      - 1 by case analysis. Each reset port drives its domain's resets
        directly, and the timer sees the bypass.
-     - free, 0 ns input delay against core_clk
+     - free, 0 ns input delay against core_clk (the 150 MHz grade also 16 ns
+       against ring_clk)
    * - scan_en
      - 0 by case analysis. Every flop takes D, and each clock gate follows
        its enable.
@@ -467,9 +468,10 @@ constraints (``flow``) that leaves both test controls free.
        core_clk at the core_clk registers and clock gates and against ring_clk
        at the ring_clk ones. High, every flop takes SCD and every clock gate
        is open. Low, the block captures as in func.
-     - free, 0 ns input delay against core_clk
+     - free, 0 ns input delay against core_clk (the 150 MHz grade also 16 ns
+       against ring_clk)
 
-scan_en reaches 3,472 endpoints on core_clk and 907 on ring_clk, the SCE pins
+scan_en reaches 3,512 endpoints on core_clk and 926 on ring_clk in either part, the SCE pins
 of the scan flops and of the clock gates. The tester drives it in the same
 40 ns cycle to both clocks' registers, and each clock comes from the tester
 on its own pin, so each register's budget counts from its own clock. The
@@ -495,8 +497,8 @@ the same budgets in the flow, so that repair sees the reset bypass.
 150 MHz grade
 ~~~~~~~~~~~~~
 
-Release 1.3 is a speed grade of release 1.2: the same design, outline and
-pins at a core clock of 150 MHz (6.666 ns). The testbench measures 2,123
+The 150 MHz grade is the 140 MHz part's design, outline and pins at a core
+clock of 150 MHz (6.666 ns). The testbench measures 2,123
 cycles per position at 6.666 ns, two more than at 7.142 ns, because the ring
 side of the configuration copy takes a fixed time in ns. The grade carries
 36.2 Mb/s of coded data per instance. Every other target stays as for
@@ -552,7 +554,7 @@ which the period shrinks, on a path that keeps its delay.
      - 6.942 ns after uncertainty
      - 6.466 ns, against 23.8 ns in shift
    * - scan_en in the flow to the ring_clk registers
-     - 7.142 ns as a crossing bound, +0.034 ns after the ECO
+     - 7.142 ns as a crossing bound, +0.034 ns after the ECO of release 1.2
      - 23.0 ns, as in shift (40 ns less the 16 ns budget and 1.0 ns of
        uncertainty)
    * - SRAM input hold, 0.92 ns at the slow corner
@@ -580,7 +582,7 @@ scan_en's input delay against one clock is not bounded as a crossing at the
 other clock's registers, and the hold false paths also cover those scan_en
 endpoints. No multicycle path is set.
 
-.. list-table:: Path exceptions and their endpoints
+.. list-table:: Path exceptions and their endpoints in the 140 MHz part
    :header-rows: 1
 
    * - no.
@@ -591,106 +593,101 @@ endpoints. No multicycle path is set.
    * - 1
      - ``set_max_delay 7.142 -ignore_clock_latency -from $resets``
      - 6
-     - 695
+     - 744
      - In func, RESET_B of the four reset synchronizer flops and the bypass
        input (A1) of the two reset synchronizer multiplexers. In shift,
-       RESET_B of every flop with an asynchronous reset (694) and one
-       buffer input.
+       RESET_B of every flop with an asynchronous reset (737) and seven
+       buffer inputs.
    * - 2
      - ``set_false_path -hold -from $resets``
      - 4
-     - 694
+     - 737
      - The removal checks at the RESET_B pins of exception 1.
    * - 3
      - ``set_max_delay 7.142 -ignore_clock_latency -from $core_launch -to [get_clocks ring_clk]``
-     - 45
-     - 45
-     - D of the three ring-side synchronizer first stages and of the 42
+     - 62
+     - 62
+     - D of the four ring-side synchronizer first stages and of the 58
        status snapshot registers.
    * - 4
      - ``set_max_delay 7.142 -ignore_clock_latency -from $ring_launch -to [get_clocks core_clk]``
-     - 401
-     - 401
-     - D of the three core-side synchronizer first stages, of the 397 shadow
+     - 402
+     - 402
+     - D of the four core-side synchronizer first stages, of the 397 shadow
        bits and of copy_accept.
    * - 5
      - ``set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]``
-     - 45
-     - 952
-     - The endpoints of exception 3, and in shift also the 907 SCE pins on
+     - 62
+     - 988
+     - The endpoints of exception 3, and in shift also the 926 SCE pins on
        ring_clk, where scan_en arrives against core_clk.
    * - 6
      - ``set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]``
-     - 401
-     - 3,873
-     - The endpoints of exception 4, and in shift also the 3,472 SCE pins on
+     - 402
+     - 3,914
+     - The endpoints of exception 4, and in shift also the 3,512 SCE pins on
        core_clk, where scan_en arrives against ring_clk.
 
-The counts were taken on the routed database of release 1.1 by
+The counts were taken on the routed databases of run r24 by
 ``scripts/exception_endpoints.tcl``, which prints one line per exception and
 mode and fails when an exception in the constraints matches no endpoint.
 A bound counts the endpoints at which it sets the required time. A hold
 false path counts the endpoints whose hold or removal check it removes,
 found with the false paths held back. An endpoint under two exceptions
-counts for each, so the table adds up to 902 endpoints in func (452
-distinct) and 6,660 in shift (5,520 distinct), 7,562 in all.
+counts for each, so the table adds up to 938 endpoints in func (470
+distinct) and 6,847 in shift (5,646 distinct), 7,785 in all.
 
-The same script counted the exceptions again on release 1.2's database (the
-ECO as rebuilt in run r17), and on the 150 MHz grade's database (run r20).
-Only the counts that differ from release 1.1's are new in release 1.2: the 16
-SATURATED snapshot bits under exceptions 3 and 5, the new flops with a reset
-under exceptions 1 and 2 in shift, and their scan enables under exceptions 5
-and 6. The grade differs from release 1.2 by one endpoint under exception 1
-in shift. Its netlist is synthesized anew, and its reset paths in shift end
-only at RESET_B pins, where release 1.2's also reached one A pin. The grade's
-flow mode adds two setup false paths for the test controls, which the
-sign-off modes do not set.
+The database that the ECO starts from lacks the 16 SATURATED snapshot bits
+under exceptions 3 and 5 and the ECO's flops with a reset and scan enables
+under exceptions 1, 2, 5 and 6 in shift. The grade's netlist is synthesized
+anew, and its reset paths in shift end only at RESET_B pins, where the
+140 MHz part's also reach seven buffer inputs. The grade's flow mode adds
+two setup false paths for the test controls, which the sign-off modes do
+not set.
 
-.. list-table:: Endpoints per exception, func / shift
+.. list-table:: Endpoints per exception, func / shift, run r24
    :header-rows: 1
 
    * - no.
-     - release 1.1
-     - release 1.2
+     - ECO's start
+     - 140 MHz part
      - 150 MHz grade
    * - 1
-     - 6 / 695
-     - 6 / 732
-     - 6 / 731
+     - 6 / 700
+     - 6 / 744
+     - 6 / 737
    * - 2
-     - 4 / 694
-     - 4 / 731
-     - 4 / 731
+     - 4 / 700
+     - 4 / 737
+     - 4 / 737
    * - 3
-     - 45 / 45
-     - 61 / 61
-     - 61 / 61
+     - 46 / 46
+     - 62 / 62
+     - 62 / 62
    * - 4
-     - 401 / 401
-     - 401 / 401
-     - 401 / 401
+     - 402 / 402
+     - 402 / 402
+     - 402 / 402
    * - 5
-     - 45 / 952
-     - 61 / 984 (923 SCE pins)
-     - 61 / 984 (923 SCE pins)
+     - 46 / 956 (910 SCE pins)
+     - 62 / 988 (926 SCE pins)
+     - 62 / 988 (926 SCE pins)
    * - 6
-     - 401 / 3,873
-     - 401 / 3,910 (3,509 SCE pins)
-     - 401 / 3,910 (3,509 SCE pins)
+     - 402 / 3,877 (3,475 SCE pins)
+     - 402 / 3,914 (3,512 SCE pins)
+     - 402 / 3,914 (3,512 SCE pins)
    * - sum
-     - 7,562
-     - 7,753
-     - 7,752
+     - 7,587
+     - 7,785
+     - 7,778
 
-The sign-off figure of release 1.2 is 7,756 excepted endpoints, three more
-than the sum, as for release 1.1 below.
-
-The sign-off figures of release 1.1 give 9 exceptions and 7,565 excepted
-endpoints. We read
-the 9 as the six commands above and the three set_case_analysis commands of
-the mode control, which cover no endpoint. The figure of 7,565 equals our
-sum if exception 2 is also credited with the three buffer and multiplexer
-inputs of exception 1, although they carry no hold check.
+Sign-off counts 9 exceptions, which we read as the six commands above and
+the three set_case_analysis commands of the mode control, which cover no
+endpoint. Its excepted endpoints are 7,589 for the ECO's start, 7,794 for
+the 140 MHz part and 7,780 for the grade, two, nine and two more than our
+sums. The differences equal the buffer and multiplexer inputs under
+exception 1 (two in func, and the 140 MHz part's seven in shift), which
+sign-off also credits to exception 2 although they carry no hold check.
 
 .. list-table:: Endpoints of the clock domain crossings, all in u_config_crossing
    :header-rows: 1
@@ -706,9 +703,9 @@ inputs of exception 1, although they carry no hold check.
      - two-flop synchronizer
    * - core to ring
      - ring_frames_started, ring_positions_decided, ring_frames_cut,
-       ring_shadow_valid, ring_window_busy, and from release 1.2
+       ring_shadow_valid, ring_window_busy, and in the delivered parts
        ring_saturated
-     - 42, 58 from release 1.2
+     - 58 (42 in the ECO's start)
      - status snapshot handshake
    * - ring to core
      - first stages of u_copy_acknowledge_sync, u_status_request_sync,
@@ -783,11 +780,12 @@ since every chain stays within one clock. The test sequence gives the
 capture pulses of the two clocks in different tester cycles, core_clk first
 (Elwha-LDPCD integration notes, Test sequence), so a path between the
 clocks is captured at least one 40 ns cycle after its launch, and
-exceptions 5 and 6 remove no hold check that a capture could need. The scan_en arrivals that exceptions
-5 and 6 add in shift are no crossings of data. The tester gives scan_en
+exceptions 5 and 6 remove no hold check that a capture could need. The
+scan_en arrivals that exceptions 5 and 6 add in shift are no crossings of
+data. The tester gives scan_en
 against each clock, and each register's hold check against its own clock's
-budget stays (worst +0.198 ns at the fast corner on core_clk, +0.440 ns on
-ring_clk, release 1.1). The arrival against the other clock is timed for
+budget stays (worst +0.273 ns at the fast corner on core_clk, +0.400 ns on
+ring_clk, 140 MHz part, run r24). The arrival against the other clock is timed for
 setup only, as a path between two 40 ns clocks.
 
 Floorplan

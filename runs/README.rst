@@ -7,7 +7,7 @@ own reports at the stage reached; sign-off figures are marked as such. Area
 is the standard-cell area in um2 without fill. A run record (``rNN_*.rst``)
 gives the cause and the fix. ``place.png`` shows r04's placed block and
 ``route.png`` r09c's routed block (r11 and r12 rebuilt that layout);
-``r04/``, ``r08/``, ``r09/``, ``r12/``, ``r13/``, ``r15/``, ``r16/``, ``r17/``, ``r19/`` and ``r20/`` hold report excerpts and pictures. ``make_stamps.rst`` records the check of the rebuild stamps.
+``r04/``, ``r08/``, ``r09/``, ``r12/``, ``r13/``, ``r15/``, ``r16/``, ``r17/``, ``r19/``, ``r20/`` and ``r21/`` hold report excerpts and pictures. ``make_stamps.rst`` records the check of the rebuild stamps.
 
 .. list-table::
    :header-rows: 1
@@ -225,4 +225,44 @@ gives the cause and the fix. ``place.png`` shows r04's placed block and
      - 532,225 (sign-off)
      - grade repeats (equal 6_final.def of two builds of 35ba564);
        SIGNOFF PASS ldpcd_150 with --record on build A; no make signoff
-
+   * - r21
+     - global route (140 MHz part)
+     - -
+     - -
+     - -
+     - 925
+     - -
+     - -
+     - reset handshake mend (d6899d3); the 140 MHz part overflows with the
+       former route settings, 11 stray clock leaves; grade stopped
+   * - r22
+     - GDS (140 MHz part), sign-off (grade)
+     - +0.168 (flow, 140 MHz part)
+     - 0.00
+     - +0.050 (flow)
+     - 0
+     - 0
+     - -
+     - grade's settings serve every part (f37ee2d); ECO stopped on RSZ-0074 at
+       -0.991 in the flow mode; grade failed only electrical (304.7 fF)
+   * - r23
+     - GDS, stopped
+     - -1.300 (flow, 140 MHz part)
+     - -71.6
+     - +0.050 (flow)
+     - 0
+     - 0
+     - -
+     - 140 MHz part with the grade's test-control budgets does not converge;
+       grade +0.258 (flow), sign-off passed all but rebuilt
+   * - r24
+     - GDS, sign-off, release
+     - +0.263 (sign-off, start), +0.257 (sign-off, grade), +0.019 (sign-off, 140 MHz part)
+     - 0.00 (sign-off)
+     - +0.050 (sign-off)
+     - 0
+     - 0
+     - 527,863 (start), 533,181 (grade)
+     - 05e22e4 from a clean checkout; the ECO's repair mended twice on the
+       same start database (fanout, reset recovery); SIGNOFF PASS for all
+       three, --release for both parts; no make signoff as one command

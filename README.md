@@ -8,116 +8,129 @@ standard cells after synthesis. Four instances abut in a row on a receiver
 chip, one per proximity-link channel, joined by a register ring that needs no
 strap pins.
 
-![Routed layout](runs/route.png)
+![Routed layout of the 140 MHz part](runs/r21/route_140.png)
 
 ## Status
 
-Release 1.2 (below) is signed off by run r16: one `make signoff` from a clean
-checkout of commit bc10ee6 with an empty build folder, at 8 threads, printed
-`SIGNOFF PASS ldpcd: 32 passed` for release 1.1's database and
-`SIGNOFF PASS ldpcd_saturation: 32 passed` for the ECO built on it, and all
-26 project steps passed. `signoff run signoff/ldpcd_saturation.toml
---release` on r16's build passed. Release 1.3, the 150 MHz grade, passed
-sign-off on a build of its own (run r20) but has had no release run, so it is
-not signed off; `signoff/pending` lists what is open. The table gives release 1.1's targets against the
-measured figure and the run that gave it (r13, whose database r14 and r16
-rebuilt byte for byte); the ECO's table is under Release 1.2, and the runs
-are in `runs/README.rst`.
+Release 1.4 (below) is signed off by run r24. A clean checkout of commit
+05e22e4 with an empty build folder built both parts with the make targets
+of `make signoff` (the 140 MHz part's flow and ECO at 8 threads, the
+grade's flow beside them at 6). The ECO's repair stage was mended and
+rebuilt twice on the same start database, up to commit bc05eaf. The
+project's own steps of `make signoff` then ran one by one on that build,
+and all passed. `signoff run` printed `SIGNOFF PASS ldpcd: 32 passed` for
+the start database, and with `--release` `SIGNOFF PASS ldpcd_saturation: 33 passed` and
+`SIGNOFF PASS ldpcd_150: 32 passed` for the two parts. `make signoff` did
+not run as one command, which `signoff/pending` lists as the one open item. The tables give each part's
+targets against the measured figure and the run that gave it; the runs are
+in `runs/README.rst`.
+
+The 140 MHz part (the ECO's database, `build/saturation`):
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cycles per iteration | <= 528 | 524 | r13, signoff bench `workload` |
-| cycles per decided position | <= 2,150 | 2,121 | r13, signoff bench `workload` |
-| setup, slow corner, 5% OCV, both modes | >= 0 at 7.142 ns (func), 40 ns (shift) | +0.512 ns | r13, signoff `slack` |
-| hold, every corner | >= 0 | +0.050 ns | r13, signoff `slack` |
-| core clock insertion delay, slow | <= 2.7 ns | 2.326 ns (own script, macros counted) | r13, `scripts/clock_report.tcl` |
-| core clock skew, macros counted | <= 0.6 ns | 0.341 ns | r13, `scripts/clock_report.tcl` |
-| SRAM clock pin to its own registers | <= 0.15 ns | 0.075 ns worst; every SRAM input from its own wrapper | r13, `scripts/clock_report.tcl` |
-| starting utilization | 53% of the notched core, within one point | 53.2% | r13, `scripts/check_floorplan.tcl` on the placed database |
-| die area | <= 2,600,000 um2 | 2,587,200 um2 (1,680 x 1,540 um) | r13, signoff `goals` |
-| IR drop, supply at the TopMetal2 crossings | <= 3% per rail | 0.10% (1.26 mV at 67.4 mW) | r13, signoff `ir` |
-| slew, capacitance, fanout | Liberty limits | pass | r13, signoff `electrical` |
-| DRC, LVS, antennas | clean | pass | r13, signoff `drc`, `lvs`, `antenna` |
-| bench, coverage, mutants, gate simulation, equivalence | pass | pass; lines 100%, branches 99.8%, mutants 100% and 90% | r13 |
-| scan shift through every chain, from the delivered chain description | pass | 9 chains, 4,347 flops, no mismatch | r13, `scripts/scan_shift` |
-| four-state reset | no unknown control output | pass | r13, `tests/reset_x/run.sh` |
-| Liberty port arcs against the block, func and shift models | within 5%, three corners | worst 0.08% slow, 0.05% typ, 0.49% fast in both modes | r13, `scripts/check_models.tcl` |
-| scan_en in shift, 16 ns budget against each clock | setup and hold >= 0, slow and fast | 4,379 endpoints; setup +17.986 ns (slow), hold +0.198 ns (fast) | r13, `scripts/scan_en_timing.tcl` |
-| two abutted instances from the views | ring and port budgets met | pass; ring link setup +31.7 ns, hold +0.38 ns (fast) | r13, `scripts/abutted_pair.tcl` |
-| two abutted instances in shift, from the shift models | scan budgets met, chain link holds at fast | pass; with the unbuffered link of r13 hold +0.536 ns; with the buffered link of the integration notes +0.406 ns (r14, r16) | r13, r16, `scripts/abutted_pair.tcl` |
-| four instances in a row from the LEF | pins meet, nothing enters a neighbour or the notch | 78 of 78 items | r13, `scripts/row_of_four.py` |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS ldpcd_saturation: 33 passed` with `--release` | r24, `signoff run --release` |
+| cycles per iteration / per decided position | <= 528 / <= 2,150 | 524 / 2,121 | r24, signoff bench `workload` |
+| setup, slow corner, 5% OCV | >= 0 at 7.142 ns (func), 40 ns (shift) | +0.260 ns (func), +0.019 ns (shift, the reset recovery of the ECO's flops) | r24, signoff `slack` |
+| hold, every corner | >= 0 | +0.050 ns | r24, signoff `slack` |
+| core clock insertion delay / skew, slow | <= 2.7 / <= 0.6 ns | 2.344 / 0.474 ns | r24, `scripts/clock_report.tcl` |
+| SRAM clock pin to its own registers | <= 0.15 ns | 0.063 ns worst; every SRAM input from its own wrapper | r24, `scripts/clock_report.tcl` |
+| starting utilization | 53% of the notched core, within one point | 53.2% (start database) | r24, `scripts/check_floorplan.tcl` |
+| die area | <= 2,600,000 um2 | 2,587,200 um2 (1,680 x 1,540 um) | r24, signoff `goals` |
+| frozen against the start database | ports, pins, pin order, outline, placement, clock tree | pass; 0 cells moved, 0 resized | r24, signoff `frozen` |
+| cells removed / added, nets rerouted | <= 262 / <= 594 / <= 2,200 (from the resynthesis) | 262 / 565 / 1,888 | r24, signoff `goals` |
+| IR drop | <= 3% per rail | 0.10% (1.21 mV at 68.9 mW) | r24, signoff `ir`, `power` |
+| slew, capacitance, fanout; DRC, LVS, antennas | clean | pass | r24, signoff |
+| bench, coverage, mutants, gate simulation, equivalence | pass | pass; lines 100%, branches 99.8%, mutants 100% and 95% | r24, signoff |
+| scan shift through every chain | pass | 9 chains, 4,406 flops, no mismatch | r24, `scripts/scan_shift` |
+| Liberty port arcs against the block, func and shift | within 5%, three corners | largest difference 0.05% | r24, `scripts/check_models.tcl` |
+| scan_en in shift, 16 ns budget against each clock | setup and hold >= 0, slow and fast | setup +16.395 ns (slow), hold +0.270 ns (fast) | r24, `scripts/scan_en_timing.tcl` |
+| two abutted instances, func and shift | budgets met, chain link judged | ring hold +0.322 ns with 0.3 ns skew; chain links +0.409 and +0.471 ns at fast | r24, `scripts/abutted_pair.tcl` |
+| four instances in a row, four-state reset | pass | 78 of 78 items; pass | r24, `scripts/row_of_four.py`, `tests/reset_x` |
+| LEF | byte-equal to `views/ldpcd.lef` | equal | r24, signoff `rebuilt` |
 
-Synthesis gives 20,451 cells (19,090 logic cells), against the plan's
-corrected estimate of about 20,000; nothing was added to reach a size.
+The 150 MHz grade (`build/ldpcd_150`):
+
+| target | limit | measured | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS ldpcd_150: 32 passed` with `--release` | r24, `signoff run --release` |
+| cycles per iteration / per decided position | <= 528 / <= 2,150 | 524 / 2,123 | r24, signoff bench `workload` |
+| setup, slow corner, 5% OCV | >= 0 at 6.666 ns (func), 40 ns (shift) | +0.257 ns (func), +1.258 ns (shift) | r24, signoff `slack` |
+| hold, every corner | >= 0 | +0.050 ns | r24, signoff `slack` |
+| core clock insertion delay / skew, slow | <= 2.7 / <= 0.6 ns | 2.343 / 0.268 ns | r24, `scripts/clock_report.tcl` |
+| SRAM clock pin to its own registers | <= 0.15 ns | 0.045 ns worst; every SRAM input from its own wrapper | r24, `scripts/clock_report.tcl` |
+| starting utilization | 53% of the notched core, within one point | 53.4% | r24, `scripts/check_floorplan.tcl` |
+| die area, ports, pins, pin order | the 140 MHz part's | equal; LEF byte-equal | r24, signoff `frozen`, `rebuilt` |
+| IR drop | <= 3% per rail | 0.10% (1.17 mV at 73.4 mW) | r24, signoff `ir`, `power` |
+| DRC, LVS, antennas, electrical | clean | pass | r24, signoff |
+| bench, coverage, mutants, gate simulation, equivalence | pass | pass; lines 100%, branches 99.8%, mutants 100% and 95% | r24, signoff |
+| scan shift through every chain | pass | 9 chains, 4,406 flops, no mismatch | r24, `scripts/scan_shift` |
+| Liberty port arcs against the block, func and shift | within 5%, three corners | largest difference 0.09% | r24, `scripts/check_models.tcl` |
+| scan_en in shift, 16 ns budget against each clock | setup and hold >= 0, slow and fast | setup +17.154 ns (slow), hold +0.326 ns (fast) | r24, `scripts/scan_en_timing.tcl` |
+| two abutted instances, func and shift | budgets met, chain link judged | ring hold +0.485 ns with 0.3 ns skew; chain links +0.477 and +0.409 ns at fast | r24, `scripts/abutted_pair.tcl` |
+| four instances in a row, four-state reset | pass | 78 of 78 items; pass | r24, `scripts/row_of_four.py`, `tests/reset_x` |
+
+Synthesis gives 20,423 cells for the 140 MHz part's start database, and
+20,655 for its patched copy and 20,655 for the grade, against the plan's corrected estimate of about 20,000;
+nothing was added to reach a size.
 
 ## Releases
 
+### Release 1.4: the reset handshake mend, in both parts
+
+Release 1.4 mends the crossing between the two clock domains in both
+delivered parts, the 140 MHz part and the 150 MHz grade. Their function,
+outline, notch, pins, pin order and abstract stay as they were.
+
+- A core reset shorter than about one ring period could let the ring
+  capture a status staging that changed less than a nanosecond before the
+  capture edge, so a read could mix counts from before and after the reset.
+  The ring learnt of a core reset only through its synchronizer of the
+  core's running state, which such a pulse can pass unseen, while the core
+  started its half of the handshake again as soon as its own synchronizers
+  refilled. In `rtl/ldpcd_config_crossing.sv` a domain now starts running
+  only after the other domain has seen it stopped and cleared its own half
+  of both handshakes, which the other domain signals through a second
+  synchronizer (`core_clear`, `ring_clear`). This serves both handshakes
+  and does not rest on the ratio of the clocks.
+- The crossing's unit testbench sweeps short resets across both handshakes
+  (`tests/unit/crossing_reset_sweep_tb.sv`, in `tests/unit/run_ring.sh`).
+  On the crossing before the mend it tears about 490 of 1,687 core pulses
+  at 7.142 and 40 ns, and 190 of 2,198 ring pulses with a 40 ns core clock;
+  after it none (run record r21).
+- Scan capture gives one clock per tester cycle, core_clk first, never both
+  in one cycle (integration notes, Test sequence). The hold false paths
+  between the clocks rest on that sequence in shift, and their reasons in
+  the constraints and the specification say so.
+- Both parts are new layouts from the whole flow. The 140 MHz part is built
+  as before: the sources without the saturation count go through the flow,
+  and `make eco` adds the count on that routed database. The grade goes
+  through the flow from synthesis at 6.666 ns. The clock tree and global
+  route settings that the grade needed in release 1.3 now serve every part,
+  since the 140 MHz part's global route overflowed in the same way. The
+  flow's ECO rounds also take nets over a driver's capacitance limit. The
+  saturation ECO's repair buffers nets over the fanout limit, and its setup
+  buffering ends with a log line where the resizer meets RSZ-0074 (run
+  record r21).
+- Views: `views/release_1_4/` holds the 140 MHz part's Liberty and chain
+  description, `views/release_1_4_150/` the grade's, and `views/ldpcd.lef`
+  is the abstract of both, unchanged. `views/ldpcd_*.lib` and
+  `views/ldpcd_scan_chains.txt` are those of the database that the ECO
+  starts from, which sign-off of that database compares.
+
 ### Release 1.3: the 150 MHz grade
 
-Release 1.3 is a speed grade of release 1.2: the same function, outline,
-notch, pins and pin order at a core clock of 150 MHz (6.666 ns), which the
-chip places in the same row as the 140 MHz part. Every other target of the
-specification stays as it is. Release 1.2 (release 1.1's masks with the
-ECO) stays as it is, and `make signoff` still builds it.
-
-![Routed layout of the 150 MHz grade](runs/r20/grade_route.png)
-
-- The grade implements release 1.2's sources (the copy that
-  `make eco-source` writes) with no change of function. `make grade` runs
-  the whole flow from synthesis at 6.666 ns in `build/ldpcd_150`, at 6
-  threads, with the constraints `constraints/ldpcd_150.sdc` and the settings
-  by stage in `flow/grade_150.tcl`. The flow's stages read the grade's
-  settings and keep the release's own values where the grade sets none, so
-  release 1.1 and the ECO come out byte for byte as before.
-- The budgets at 6.666 ns are derived in the specification (150 MHz grade)
-  from release 1.1's routed database, and the plan for each cause is in the
-  floorplan notes. The design review of that plan added G1 to G8.
-- Routing, not timing, limited the grade: its first global route overflowed
-  (run record r17). The grade moves stray clock leaf buffers back to their
-  sinks, splits clock nets over the fanout limit, and gives global route
-  about twice the release's Metal2 and Metal3 capacity.
-- The grade's build repeats exactly at 6 threads: two builds of commit
-  35ba564 gave equal 6_final.def files (run record r20). Before that commit
-  the clock tree ordered some nets by odb handle, so r18 and r19 differed.
-- The flow's constraints time the test controls as the sign-off modes do:
-  scan_en gets the shift budget at the ring_clk registers, where release
-  1.2's flow bounded it at one core period.
-- `signoff/ldpcd_150.toml` signs the grade off with the locked limits of the
-  grade, a `[frozen]` table on release 1.1's database that keeps the ports,
-  pins, pin order and outline, and `[[rebuilt]]` checks of the LEF against
-  `views/ldpcd.lef` and of the grade's Liberty (func and shift, three
-  corners) and chain description against `views/release_1_3/`. The committed
-  grade views come from build A of r20.
-
-| target | limit | measured | commit, run |
-|---|---|---|---|
-| cycles per decided position | <= 2,150 | 2,123 | 35ba564, r20 build A, signoff bench `workload` |
-| setup, slow corner, 5% OCV, both modes | >= 0 at 6.666 ns (func), 40 ns (shift) | +0.260 ns (func), +0.718 ns (shift) | 35ba564, r20 build A, signoff `slack` |
-| hold, every corner | >= 0 | +0.051 ns | 35ba564, r20 build A, signoff `slack` |
-| core clock insertion delay, slow | <= 2.7 ns | 2.385 ns | 35ba564, r20 build A, `scripts/clock_report.tcl` |
-| core clock skew, macros counted | <= 0.6 ns | 0.293 ns | 35ba564, r20 build A, `scripts/clock_report.tcl` |
-| starting utilization | 53% of the notched core, within one point | 53.4% | 35ba564, r20 build A', `scripts/check_floorplan.tcl` |
-| die area, ports, pins, pin order | release 1.1's | equal; LEF byte-equal | 35ba564, r20 build A, signoff `frozen`, `rebuilt` |
-| IR drop | <= 3% per rail | 0.10% (1.19 mV at 73.2 mW) | 35ba564, r20 build A, signoff `ir`, `power` |
-| DRC, LVS, antennas, electrical | clean | pass | 35ba564, r20 build A, signoff |
-| bench, coverage, mutants, gate simulation, equivalence | pass | pass | 35ba564, r20 build A, signoff |
-| scan shift through every chain | pass | 9 chains, no mismatch | 35ba564, r20 build A', `scripts/scan_shift` |
-| Liberty port arcs against the block, func and shift | within 5%, three corners | pass, largest difference 0.23% | 35ba564, r20 build A', `scripts/check_models.tcl` |
-| two abutted instances, four in a row | pass | pass; ring hold +0.396 ns with 0.3 ns skew; 78 of 78 items | 35ba564, r20 build A', `scripts/abutted_pair.tcl`, `scripts/row_of_four.py` |
-
-Release 1.3 is not signed off by a release run. On build A of r20,
-`signoff run signoff/ldpcd_150.toml --record` printed
-`SIGNOFF PASS ldpcd_150: 31 passed; not applicable: levels, faults, record`
-and wrote the grade's rows of `runs/signoff.csv`. One `make signoff` from a
-clean checkout, followed by `--release`, has not been run since that
-change. The grade's model, pair, row and scan_en checks passed on build A'
-of r20. `signoff/pending` lists what is open.
-Release 1.1 gave `SIGNOFF PASS ldpcd: 32 passed` in r19 and came out byte for
-byte as before in r19 and r20.
+Release 1.3 is commit 7c39806: the grade's design, outline and pins at
+6.666 ns, with its views of run r20 in `views/release_1_3/` at that commit.
+It passed sign-off on build A of r20 (`SIGNOFF PASS ldpcd_150: 31 passed`)
+but had no release run before release 1.4 replaced it. The grade's budgets
+are derived in the specification (150 MHz grade) and its floorplan causes
+in the floorplan notes.
 
 ### Release 1.2
 
-Release 1.2 adds the register SATURATED (ring address 0x1E): the number of
+Release 1.2 is commit bc10ee6, signed off by run r16. It adds the register
+SATURATED (ring address 0x1E): the number of
 channel LLRs taken at the LLR port with the codes +31, -31 or -32, which the
 demodulator's gain control needs, counted since the last core reset and
 read through the status snapshot. The masks of release 1.1 are taken as
@@ -129,9 +142,10 @@ flow are unchanged:
   bench), which `make eco-source` applies to a copy in the build folder.
   The specification, the interface notes (register table, Where requests
   meet) and the design review (S1 to S11) state release 1.2.
-- `make eco` builds release 1.1, synthesizes the patched copy with the
-  flow's settings, and runs `eco/edit.tcl` on a copy of release 1.1's
-  `6_final.odb`: the changed registers are found on netlists without ABC,
+- `make eco` builds the sources without the change (release 1.1's, and
+  from release 1.4 those with the mended crossing), synthesizes the patched
+  copy with the flow's settings, and runs `eco/edit.tcl` on a copy of that
+  build's `6_final.odb`: the changed registers are found on netlists without ABC,
   their cones copied from the mapped netlist with dead gates removed (the
   edit stops on any start cell that the cone comparison does not let go,
   `reports/eco_may_remove.txt`), the new flops made scan flops in a chain
@@ -141,13 +155,13 @@ flow are unchanged:
   with buffers only, and the flow's final stage writes the GDS. A database
   is saved after each step.
 - `signoff/ldpcd_saturation.toml` signs the ECO off with the same locked
-  limits, a `[frozen]` table on release 1.1's database (ports, pins, pin
-  order, outline, placement, clock tree) and bounds on the cells added,
-  removed, moved and resized and the nets rerouted.
+  limits, a `[frozen]` table on the start database (ports, pins, pin order,
+  outline, placement, clock tree) and bounds on the cells added, removed,
+  moved and resized and the nets rerouted.
 - Release 1.2's Liberty (func and shift, three corners) and chain
-  description are in `views/release_1_2/`. Its LEF equals release 1.1's byte
-  for byte, so the chip places the four instances unchanged. The ring
-  chain grows from 878 to 894 flops.
+  description were in `views/release_1_2/` up to commit 7c39806. Its LEF
+  equals release 1.1's byte for byte, so the chip places the four instances
+  unchanged. The ring chain grows from 878 to 894 flops.
 - `check-pair` in shift now joins the chains as the chip can route them,
   with one sg13g2_buf_4 per chain at the notch, and fails on slew or load
   past the kit's limits or the model's tables (integration notes, Chaining
@@ -177,13 +191,14 @@ figures.
 | two abutted instances, func and shift | budgets met, chain link judged | pass; chain link hold +0.413 ns at fast, worst slew 0.651 ns, scan_out load 0.101 pF | r16, `scripts/abutted_pair.tcl` |
 | four instances in a row, four-state reset, floorplan | pass | pass | r16 |
 
-Release 1.1 stays buildable from its commit, and `make signoff` builds it
-first, as the ECO's start: r14 rebuilt it byte for byte.
+Releases 1.1 and 1.2 stay buildable from commit 7c39806, where
+`make signoff` builds release 1.1 first as the ECO's start (r14, r19 and
+r20 rebuilt it byte for byte).
 
 ### Release 1.1
 
 Release 1.1 is commit 4e1acd8, the database of run r13 and the hand-off views
-in `views/`. The figures above come from r13 at that commit. Release 1.0
+in `views/` at that commit, with the figures of run record r13. Release 1.0
 gave the chip no way to time or test the four instances in scan test; 1.1
 adds that, and changes neither the RTL, nor the functional constraints, nor
 the layout:
@@ -250,10 +265,10 @@ report, a review or a failing test. Changes since the freeze:
 | tests/ | model cases, unit benches, four-instance ring test, four-state reset test |
 | constraints/ | one SDC for the modes `func` and `shift` |
 | flow/ | synthesis configuration and the OpenROAD stages |
-| signoff/ | sign-off configurations (`ldpcd` for release 1.1's database, `ldpcd_saturation` for release 1.2's ECO), drop sources, locked limits, the ECO's generated `[frozen]` table |
+| signoff/ | sign-off configurations (`ldpcd` for the database that the ECO starts from, `ldpcd_saturation` for the 140 MHz part, `ldpcd_150` for the 150 MHz grade), drop sources, locked limits, the ECO's generated `[frozen]` table |
 | scripts/ | own checks, the CI driver and the sign-off driver |
 | runs/ | table of runs, run records, layout picture and report excerpts |
-| views/ | hand-off LEF, Liberty for func and shift (slow, typical, fast) and the scan chain description, generated by `make views` from the final database and compared with each rebuild by sign-off; `views/release_1_2/` holds release 1.2's Liberty and chain description (its LEF is release 1.1's) |
+| views/ | hand-off LEF of every part; Liberty for func and shift (slow, typical, fast) and the scan chain description of the 140 MHz part (`views/release_1_4/`), of the grade (`views/release_1_4_150/`) and of the ECO's start database (`views/`), generated by `make views` from each final database and compared with each rebuild by sign-off |
 | eco/ | the functional ECO: the netlist comparison, the ECO's OpenROAD sessions and make rules, and the patches of each change (`eco/saturation/`) |
 
 ## Tools
@@ -271,34 +286,34 @@ It runs the model's self-checks, the unit benches, the four-instance ring
 test, the four-state reset test, `signoff run signoff/ldpcd.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement with its own
 constraint and supply checks, the floorplan check and `signoff run --early` on
-the placed database. For release 1.2 it also applies the ECO's patches to a
-copy (`make eco-source`), runs the copy's model tests and `signoff run
+the placed database. For the 140 MHz part it also applies the ECO's patches
+to a copy (`make eco-source`), runs the copy's model tests and `signoff run
 signoff/ldpcd_saturation.toml --only lock,design,bench,coverage,mutants` on
-it. For release 1.3 it writes the grade's design description
+it. For the 150 MHz grade it writes the grade's design description
 (`make grade-source`), runs `signoff run signoff/ldpcd_150.toml --only
 lock,design,bench` (the bench at 6.666 ns), and runs the grade's flow through
 placement at 6 threads in the background, with its constraint and supply
 checks in every mode, the floorplan check and `signoff run --early` on the
 grade's placed database. The grade's coverage and mutants are those of
-release 1.2's design at another clock, and they run in `make signoff`. The
+the 140 MHz part's design at another clock, and they run in `make signoff`. The
 independent steps run in six lanes side by side, each step with its own log
 in `build/ci/`, and a step that leaves no verdict counts as failed. It ends
 with a line `N passed, N failed`.
 
-`make signoff` rebuilds the block to GDS and runs the whole sign-off and the
+`make signoff` rebuilds both parts to GDS and runs the whole sign-off and the
 project's own checks: scan shift through every chain, four-state reset,
 clock tree figures and each SRAM's own input registers, the floorplan on the
 placed and on the final database, the hand-off views with the comparison of
 their Liberty arcs against the block's own timing, two abutted instances
 timed from the views in func and in shift, scan_en timed in shift at every
 corner, four instances placed in a row from the LEF, and the reset mutant
-proofs. It then makes release 1.2's ECO on that database (`make eco`) and
-runs the ECO's sign-off and the same checks on the ECO's database, the
-four-state test and the proofs on the patched copy. The 150 MHz grade's
-flow (`make grade`, 6 threads) runs beside release 1.1's from the start, and
-the grade gets its sign-off and the same checks on its own database. It
-takes more than four hours (the grade's flow alone took 3.2 to 3.4 hours
-in r19 and r20) and runs outside CI.
+proofs, on the database that the ECO starts from. It then makes the 140 MHz
+part's ECO on that database (`make eco`) and runs the ECO's sign-off and the
+same checks on the ECO's database, the four-state test and the proofs on
+the patched copy. The 150 MHz grade's flow (`make grade`, 6 threads) runs
+beside the other from the start, and the grade gets its sign-off and the
+same checks on its own database. It runs outside CI. In r24 the two flows took 4,340 s and 4,563 s side by
+side, and each sign-off run about 20 to 30 minutes.
 `make views` alone builds the hand-off views (GDS, LEF, Liberty for each
 mode and SPEF at three corners, netlist, SDC by mode, pin order, scan chain
 description) from the final database; the
