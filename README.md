@@ -12,18 +12,21 @@ strap pins.
 
 ## Status
 
-Release 1.4 (below) is signed off by run r24. A clean checkout of commit
+Release 1.4 (below) passed every sign-off run and own step in run r24,
+but no single `make signoff` has run on its final commit, so it is not
+signed off by the project's rule. A clean checkout of commit
 05e22e4 with an empty build folder built both parts with the make targets
 of `make signoff` (the 140 MHz part's flow and ECO at 8 threads, the
 grade's flow beside them at 6). The ECO's repair stage was mended and
 rebuilt twice on the same start database, up to commit bc05eaf. The
 project's own steps of `make signoff` then ran one by one on that build,
 and all passed. `signoff run` printed `SIGNOFF PASS ldpcd: 32 passed` for
-the start database, and with `--release` `SIGNOFF PASS ldpcd_saturation: 33 passed` and
-`SIGNOFF PASS ldpcd_150: 32 passed` for the two parts. `make signoff` did
-not run as one command, which `signoff/pending` lists as the one open item. The tables give each part's
-targets against the measured figure and the run that gave it; the runs are
-in `runs/README.rst`.
+the start database, and with `--release`
+`SIGNOFF PASS ldpcd_saturation: 33 passed` and
+`SIGNOFF PASS ldpcd_150: 32 passed` for the two parts. `signoff/pending`
+lists the missing `make signoff` as the one open item. The tables give each
+part's targets against the measured figure and the run that gave it; the
+runs are in `runs/README.rst`.
 
 The 140 MHz part (the ECO's database, `build/saturation`):
 
