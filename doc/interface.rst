@@ -375,10 +375,12 @@ SATURATED after each reset
    the first snapshot. A read serves the register as it stands before the
    ring edge at which the node samples the read's data flit. Counting ring
    edges from 1 at the first rising edge after the reset port rises, a read
-   whose data flit is sampled at the 8th edge or later after a core reset
-   returns the new snapshot, and at the 10th or later after a ring reset or
-   after both returns the core's count, which the ring reset has not
-   touched. These bounds follow from the handshake at a core clock of
-   140 MHz. Each synchronizer on the way that resolves late adds at most one
-   edge, up to three in all, and a slower core clock adds edges (the 12th
-   after both at a 20 ns core period).
+   whose data flit is sampled at the 11th edge or later after a core reset
+   returns the new snapshot (the 8th after one of at least five ring
+   periods), and at the 10th or later after a ring reset or after both
+   returns the core's count, which the ring reset has not touched. These
+   bounds follow from the handshake at a core clock of 140 MHz. Each
+   synchronizer on the way that resolves late adds at most one edge, up to
+   three in all (five after a shorter core reset), and a slower core clock
+   adds edges (the 12th after both, the 13th after a short core reset, at a
+   20 ns core period).
