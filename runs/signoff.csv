@@ -31,16 +31,16 @@ ldpcd_150,timed_endpoints,24836
 ldpcd_150,wire_length_um,1.60888e+06
 ldpcd_saturation,bench_cycles_per_iteration,524
 ldpcd_saturation,bench_cycles_per_position,2121
-ldpcd_saturation,cell_area_um2,533689
+ldpcd_saturation,cell_area_um2,533869
 ldpcd_saturation,core_area_um2,2.51595e+06
 ldpcd_saturation,die_area_um2,2.5872e+06
 ldpcd_saturation,excepted_endpoints,7794
 ldpcd_saturation,exceptions,9
-ldpcd_saturation,hold_slack_ns,0.050235
+ldpcd_saturation,hold_slack_ns,0.050234
 ldpcd_saturation,max_delays_ns,7.142
 ldpcd_saturation,period_ns,7.142
-ldpcd_saturation,power_mw,68.9399
-ldpcd_saturation,setup_slack_ns,-0.070256
+ldpcd_saturation,power_mw,68.9383
+ldpcd_saturation,setup_slack_ns,0.019099
 ldpcd_saturation,synth_cells,20655
 ldpcd_saturation,timed_endpoints,24843
-ldpcd_saturation,wire_length_um,1.77444e+06
+ldpcd_saturation,wire_length_um,1.77477e+06
