@@ -7,7 +7,7 @@ own reports at the stage reached; sign-off figures are marked as such. Area
 is the standard-cell area in um2 without fill. A run record (``rNN_*.rst``)
 gives the cause and the fix. ``place.png`` shows r04's placed block and
 ``route.png`` r09c's routed block (r11 and r12 rebuilt that layout);
-``r04/``, ``r08/``, ``r09/``, ``r12/``, ``r13/``, ``r15/``, ``r16/``, ``r17/``, ``r19/``, ``r20/`` and ``r21/`` hold report excerpts and pictures. ``make_stamps.rst`` records the check of the rebuild stamps.
+``r04/``, ``r08/``, ``r09/``, ``r12/``, ``r13/``, ``r15/``, ``r16/``, ``r17/``, ``r19/``, ``r20/``, ``r21/`` and ``r25/`` hold report excerpts and pictures. ``make_stamps.rst`` records the check of the rebuild stamps.
 
 .. list-table::
    :header-rows: 1
@@ -266,3 +266,14 @@ gives the cause and the fix. ``place.png`` shows r04's placed block and
      - 05e22e4 from a clean checkout; the ECO's repair mended twice on the
        same start database (fanout, reset recovery); SIGNOFF PASS for all
        three, --release for both parts; no make signoff as one command
+   * - r25
+     - make signoff, release
+     - +0.263 (sign-off, start), +0.257 (sign-off, grade), +0.019 (sign-off, 140 MHz part)
+     - 0.00 (sign-off)
+     - +0.050 (sign-off)
+     - 0
+     - 0
+     - 527,863 (start), 533,181 (grade)
+     - make signoff of 004de12 from a clean checkout: 39 of 39 steps, SIGNOFF
+       PASS for all three, r24's databases byte for byte; --release for both
+       parts after the pending list was emptied

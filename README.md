@@ -12,66 +12,64 @@ strap pins.
 
 ## Status
 
-Release 1.4 (below) passed every sign-off run and own step in run r24,
-but no single `make signoff` has run on its final commit, so it is not
-signed off by the project's rule. A clean checkout of commit
-05e22e4 with an empty build folder built both parts with the make targets
-of `make signoff` (the 140 MHz part's flow and ECO at 8 threads, the
-grade's flow beside them at 6). The ECO's repair stage was mended and
-rebuilt twice on the same start database, up to commit bc05eaf. The
-project's own steps of `make signoff` then ran one by one on that build,
-and all passed. `signoff run` printed `SIGNOFF PASS ldpcd: 32 passed` for
-the start database, and with `--release`
+Release 1.4 (below) is signed off. In run r25, `make signoff` from a clean
+checkout of commit 004de12, with an empty build folder, built both parts
+(the 140 MHz part's flow and ECO at 8 threads, the grade's flow beside them
+at 6), ran the project's own steps and the sign-off command on all three
+databases, and printed `39 passed, 0 failed` in 119 min, with
+`SIGNOFF PASS ldpcd: 32 passed` for the start database,
 `SIGNOFF PASS ldpcd_saturation: 33 passed` and
-`SIGNOFF PASS ldpcd_150: 32 passed` for the two parts. `signoff/pending`
-lists the missing `make signoff` as the one open item. The tables give each
-part's targets against the measured figure and the run that gave it; the
-runs are in `runs/README.rst`.
+`SIGNOFF PASS ldpcd_150: 32 passed`. It rebuilt r24's three databases
+byte for byte. With the pending list empty, `signoff run --release` on that
+build gave `SIGNOFF PASS ldpcd_saturation: 33 passed` and
+`SIGNOFF PASS ldpcd_150: 32 passed`. Nothing is
+pending. The tables give each part's targets against the measured figure
+and the run that gave it; the runs are in `runs/README.rst`.
 
 The 140 MHz part (the ECO's database, `build/saturation`):
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS ldpcd_saturation: 33 passed` with `--release` | r24, `signoff run --release` |
-| cycles per iteration / per decided position | <= 528 / <= 2,150 | 524 / 2,121 | r24, signoff bench `workload` |
-| setup, slow corner, 5% OCV | >= 0 at 7.142 ns (func), 40 ns (shift) | +0.260 ns (func), +0.019 ns (shift, the reset recovery of the ECO's flops) | r24, signoff `slack` |
-| hold, every corner | >= 0 | +0.050 ns | r24, signoff `slack` |
-| core clock insertion delay / skew, slow | <= 2.7 / <= 0.6 ns | 2.344 / 0.474 ns | r24, `scripts/clock_report.tcl` |
-| SRAM clock pin to its own registers | <= 0.15 ns | 0.063 ns worst; every SRAM input from its own wrapper | r24, `scripts/clock_report.tcl` |
-| starting utilization | 53% of the notched core, within one point | 53.2% (start database) | r24, `scripts/check_floorplan.tcl` |
-| die area | <= 2,600,000 um2 | 2,587,200 um2 (1,680 x 1,540 um) | r24, signoff `goals` |
-| frozen against the start database | ports, pins, pin order, outline, placement, clock tree | pass; 0 cells moved, 0 resized | r24, signoff `frozen` |
-| cells removed / added, nets rerouted | <= 262 / <= 594 / <= 2,200 (from the resynthesis) | 262 / 565 / 1,888 | r24, signoff `goals` |
-| IR drop | <= 3% per rail | 0.10% (1.21 mV at 68.9 mW) | r24, signoff `ir`, `power` |
-| slew, capacitance, fanout; DRC, LVS, antennas | clean | pass | r24, signoff |
-| bench, coverage, mutants, gate simulation, equivalence | pass | pass; lines 100%, branches 99.8%, mutants 100% and 95% | r24, signoff |
-| scan shift through every chain | pass | 9 chains, 4,406 flops, no mismatch | r24, `scripts/scan_shift` |
-| Liberty port arcs against the block, func and shift | within 5%, three corners | largest difference 0.05% | r24, `scripts/check_models.tcl` |
-| scan_en in shift, 16 ns budget against each clock | setup and hold >= 0, slow and fast | setup +16.395 ns (slow), hold +0.270 ns (fast) | r24, `scripts/scan_en_timing.tcl` |
-| two abutted instances, func and shift | budgets met, chain link judged | ring hold +0.322 ns with 0.3 ns skew; chain links +0.409 and +0.471 ns at fast | r24, `scripts/abutted_pair.tcl` |
-| four instances in a row, four-state reset | pass | 78 of 78 items; pass | r24, `scripts/row_of_four.py`, `tests/reset_x` |
-| LEF | byte-equal to `views/ldpcd.lef` | equal | r24, signoff `rebuilt` |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS ldpcd_saturation: 33 passed` with `--release` | r25, `signoff run --release` |
+| cycles per iteration / per decided position | <= 528 / <= 2,150 | 524 / 2,121 | r25, signoff bench `workload` |
+| setup, slow corner, 5% OCV | >= 0 at 7.142 ns (func), 40 ns (shift) | +0.260 ns (func), +0.019 ns (shift, the reset recovery of the ECO's flops) | r25, signoff `slack` |
+| hold, every corner | >= 0 | +0.050 ns | r25, signoff `slack` |
+| core clock insertion delay / skew, slow | <= 2.7 / <= 0.6 ns | 2.344 / 0.474 ns | r25, `scripts/clock_report.tcl` |
+| SRAM clock pin to its own registers | <= 0.15 ns | 0.063 ns worst; every SRAM input from its own wrapper | r25, `scripts/clock_report.tcl` |
+| starting utilization | 53% of the notched core, within one point | 53.2% (start database) | r25, `scripts/check_floorplan.tcl` |
+| die area | <= 2,600,000 um2 | 2,587,200 um2 (1,680 x 1,540 um) | r25, signoff `goals` |
+| frozen against the start database | ports, pins, pin order, outline, placement, clock tree | pass; 0 cells moved, 0 resized | r25, signoff `frozen` |
+| cells removed / added, nets rerouted | <= 262 / <= 594 / <= 2,200 (from the resynthesis) | 262 / 565 / 1,888 | r25, signoff `goals` |
+| IR drop | <= 3% per rail | 0.10% (1.21 mV at 68.9 mW) | r25, signoff `ir`, `power` |
+| slew, capacitance, fanout; DRC, LVS, antennas | clean | pass | r25, signoff |
+| bench, coverage, mutants, gate simulation, equivalence | pass | pass; lines 100%, branches 99.8%, mutants 100% and 95% | r25, signoff |
+| scan shift through every chain | pass | 9 chains, 4,406 flops, no mismatch | r25, `scripts/scan_shift` |
+| Liberty port arcs against the block, func and shift | within 5%, three corners | largest difference 0.05% | r25, `scripts/check_models.tcl` |
+| scan_en in shift, 16 ns budget against each clock | setup and hold >= 0, slow and fast | setup +16.395 ns (slow), hold +0.270 ns (fast) | r25, `scripts/scan_en_timing.tcl` |
+| two abutted instances, func and shift | budgets met, chain link judged | ring hold +0.322 ns with 0.3 ns skew; chain links +0.409 and +0.471 ns at fast | r25, `scripts/abutted_pair.tcl` |
+| four instances in a row, four-state reset | pass | 78 of 78 items; pass | r25, `scripts/row_of_four.py`, `tests/reset_x` |
+| LEF | byte-equal to `views/ldpcd.lef` | equal | r25, signoff `rebuilt` |
 
 The 150 MHz grade (`build/ldpcd_150`):
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS ldpcd_150: 32 passed` with `--release` | r24, `signoff run --release` |
-| cycles per iteration / per decided position | <= 528 / <= 2,150 | 524 / 2,123 | r24, signoff bench `workload` |
-| setup, slow corner, 5% OCV | >= 0 at 6.666 ns (func), 40 ns (shift) | +0.257 ns (func), +1.258 ns (shift) | r24, signoff `slack` |
-| hold, every corner | >= 0 | +0.050 ns | r24, signoff `slack` |
-| core clock insertion delay / skew, slow | <= 2.7 / <= 0.6 ns | 2.343 / 0.268 ns | r24, `scripts/clock_report.tcl` |
-| SRAM clock pin to its own registers | <= 0.15 ns | 0.045 ns worst; every SRAM input from its own wrapper | r24, `scripts/clock_report.tcl` |
-| starting utilization | 53% of the notched core, within one point | 53.4% | r24, `scripts/check_floorplan.tcl` |
-| die area, ports, pins, pin order | the 140 MHz part's | equal; LEF byte-equal | r24, signoff `frozen`, `rebuilt` |
-| IR drop | <= 3% per rail | 0.10% (1.17 mV at 73.4 mW) | r24, signoff `ir`, `power` |
-| DRC, LVS, antennas, electrical | clean | pass | r24, signoff |
-| bench, coverage, mutants, gate simulation, equivalence | pass | pass; lines 100%, branches 99.8%, mutants 100% and 95% | r24, signoff |
-| scan shift through every chain | pass | 9 chains, 4,406 flops, no mismatch | r24, `scripts/scan_shift` |
-| Liberty port arcs against the block, func and shift | within 5%, three corners | largest difference 0.09% | r24, `scripts/check_models.tcl` |
-| scan_en in shift, 16 ns budget against each clock | setup and hold >= 0, slow and fast | setup +17.154 ns (slow), hold +0.326 ns (fast) | r24, `scripts/scan_en_timing.tcl` |
-| two abutted instances, func and shift | budgets met, chain link judged | ring hold +0.485 ns with 0.3 ns skew; chain links +0.477 and +0.409 ns at fast | r24, `scripts/abutted_pair.tcl` |
-| four instances in a row, four-state reset | pass | 78 of 78 items; pass | r24, `scripts/row_of_four.py`, `tests/reset_x` |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS ldpcd_150: 32 passed` with `--release` | r25, `signoff run --release` |
+| cycles per iteration / per decided position | <= 528 / <= 2,150 | 524 / 2,123 | r25, signoff bench `workload` |
+| setup, slow corner, 5% OCV | >= 0 at 6.666 ns (func), 40 ns (shift) | +0.257 ns (func), +1.258 ns (shift) | r25, signoff `slack` |
+| hold, every corner | >= 0 | +0.050 ns | r25, signoff `slack` |
+| core clock insertion delay / skew, slow | <= 2.7 / <= 0.6 ns | 2.343 / 0.268 ns | r25, `scripts/clock_report.tcl` |
+| SRAM clock pin to its own registers | <= 0.15 ns | 0.045 ns worst; every SRAM input from its own wrapper | r25, `scripts/clock_report.tcl` |
+| starting utilization | 53% of the notched core, within one point | 53.4% | r25, `scripts/check_floorplan.tcl` |
+| die area, ports, pins, pin order | the 140 MHz part's | equal; LEF byte-equal | r25, signoff `frozen`, `rebuilt` |
+| IR drop | <= 3% per rail | 0.10% (1.17 mV at 73.4 mW) | r25, signoff `ir`, `power` |
+| DRC, LVS, antennas, electrical | clean | pass | r25, signoff |
+| bench, coverage, mutants, gate simulation, equivalence | pass | pass; lines 100%, branches 99.8%, mutants 100% and 95% | r25, signoff |
+| scan shift through every chain | pass | 9 chains, 4,406 flops, no mismatch | r25, `scripts/scan_shift` |
+| Liberty port arcs against the block, func and shift | within 5%, three corners | largest difference 0.09% | r25, `scripts/check_models.tcl` |
+| scan_en in shift, 16 ns budget against each clock | setup and hold >= 0, slow and fast | setup +17.154 ns (slow), hold +0.326 ns (fast) | r25, `scripts/scan_en_timing.tcl` |
+| two abutted instances, func and shift | budgets met, chain link judged | ring hold +0.485 ns with 0.3 ns skew; chain links +0.477 and +0.409 ns at fast | r25, `scripts/abutted_pair.tcl` |
+| four instances in a row, four-state reset | pass | 78 of 78 items; pass | r25, `scripts/row_of_four.py`, `tests/reset_x` |
 
 Synthesis gives 20,423 cells for the 140 MHz part's start database, and
 20,655 for its patched copy and 20,655 for the grade, against the plan's corrected estimate of about 20,000;
@@ -315,8 +313,9 @@ part's ECO on that database (`make eco`) and runs the ECO's sign-off and the
 same checks on the ECO's database, the four-state test and the proofs on
 the patched copy. The 150 MHz grade's flow (`make grade`, 6 threads) runs
 beside the other from the start, and the grade gets its sign-off and the
-same checks on its own database. It runs outside CI. In r24 the two flows took 4,340 s and 4,563 s side by
-side, and each sign-off run about 20 to 30 minutes.
+same checks on its own database. It runs outside CI. In r25 the whole command took 119 minutes: the two
+flows 3,582 s and 5,680 s side by side, the ECO 1,331 s, and each sign-off
+run 22 to 34 minutes.
 `make views` alone builds the hand-off views (GDS, LEF, Liberty for each
 mode and SPEF at three corners, netlist, SDC by mode, pin order, scan chain
 description) from the final database; the
